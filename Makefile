@@ -25,15 +25,17 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan.tcl flow/floorplan.tcl flow/macros
 PLACE_INPUTS = flow/pins.tcl flow/place_repair.tcl flow/scan_chains.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = flow/route_prepare.tcl
+ECO_INPUTS = flow/eco.tcl
 FINAL_INPUTS = flow/final_prepare.tcl
 
-.PHONY: synth floorplan place cts route final signoff ci-place report check-floorplan picture layout-picture clean FORCE ci model xcheck
+.PHONY: synth floorplan place cts route eco final signoff ci-place report check-floorplan picture layout-picture clean FORCE ci model xcheck
 
 synth: $(WORK)/stage/synth
 floorplan: $(WORK)/stage/floorplan
 place: $(WORK)/stage/place
 cts: $(WORK)/stage/cts
 route: $(WORK)/stage/route
+eco: $(WORK)/stage/eco
 final: $(WORK)/stage/final
 
 # A stage runs again only when the content of its inputs changes
@@ -62,12 +64,38 @@ $(WORK)/stage/cts: $(WORK)/stage/place $(WORK)/hash/cts
 	$(ORFS) do-cts
 	touch $@
 
+# The routed database is kept as the ECO stage's input
 $(WORK)/stage/route: $(WORK)/stage/cts $(WORK)/hash/route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-# Fill, the final report and the GDS
-$(WORK)/stage/final: $(WORK)/stage/route $(WORK)/hash/final
+# Post-route ECO: a round of repair and incremental routing in each mode, repeated until a
+# pass over the modes changes nothing. It writes 5_2_route.odb again and reports to 5_2_eco.rpt.
+ECO_MODES = full reduced shift
+ECO_REPORT = $(WORK)/reports/asap7/tpa_top/base/5_2_eco.rpt
+$(WORK)/stage/eco: $(WORK)/stage/route $(WORK)/hash/eco
+	cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
+	mkdir -p $(dir $(ECO_REPORT))
+	: > $(ECO_REPORT)
+	for pass in 1 2 3; do \
+	  echo "pass $$pass" >> $(ECO_REPORT); \
+	  for mode in $(ECO_MODES); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${pass}_$$mode \
+	      ECO_MODE=$$mode ECO_REPORT=$(CURDIR)/$(ECO_REPORT) \
+	      ECO_INPUT=$(CURDIR)/$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_2_route.odb || exit 1; \
+	  done; \
+	  if ! sed -n "/^pass $$pass/,\$$p" $(ECO_REPORT) | grep -q "routed again"; then \
+	    touch $@; \
+	    exit 0; \
+	  fi; \
+	done; \
+	echo "ECO: the third pass still changed the layout" >> $(ECO_REPORT); \
+	exit 1
+
+# Filler cells, fill, the final report and the GDS
+$(WORK)/stage/final: $(WORK)/stage/eco $(WORK)/hash/final
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -1051,6 +1051,11 @@ of the core less the keep-out, with the height on the 2.16 um macro step, the ou
 233.064 x 156.480 um, 36,470 um2, and the floorplan is built from it. A later RTL change needs
 a reason from a report, a review or a failing test.
 
+From the freeze on, the flow takes the outline as fixed figures (``DIE_AREA`` in the flow
+settings) and the floorplan check fails on any other die. The derivation above still runs at
+the floorplan and warns when the outline it gives differs from the fixed one by more than one
+macro step, which would mean that the cells have grown or shrunk since the freeze.
+
 The keep-out in the south-east corner holds the loop filter of the USB4 lane PLL. It is
 one fifth of the width by one third of the height, about 47 x 52 um, with a hard placement
 blockage and routing blockages on M1 to M7. Signals use M1 to M7 only.
@@ -1160,6 +1165,20 @@ With feed points 50 um apart the same tile would carry 11.7 mA. The kit's measur
 brings the current per feed down to 64% of it. The wider pads and the denser straps over
 the rows must give the rest, and the IR check on the first routed layout decides.
 
+
+Post-route ECO
+--------------
+
+The routed database goes through one more stage before fill. It repairs setup and hold on
+the parasitics extracted from the routed wires, in each mode at the slow and the fast corner,
+and routes again only what the repair changed. Its margins are the sign-off bars, a slack of
+0 after the constraints' uncertainty and derates, where the flow's own repairs before it use
+20 ps for setup and 10 ps for hold. Each mode runs in an OpenROAD session of its own, because
+a session keeps a mode's port delays with their reference pins until it ends. A pass runs
+full, reduced and shift in turn, and the stage repeats the pass until one changes nothing.
+It fails after a third pass that still changes the layout, or when the incremental routing
+leaves a DRC or antenna violation. The report ``5_2_eco.rpt`` gives each mode's slack before
+and after, the cells inserted, resized or moved, and the nets that were routed again.
 
 Cell count and FIFO depth
 =========================

@@ -24,6 +24,8 @@ UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_LIMIT = 0.65
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
+# Fixed at RTL freeze
+OUTLINE_UM = (233.064, 156.480)
 SITE_WIDTH = 0.054
 MACRO_STEP = 2.16
 CHANNEL = (9.5, 10.5)
@@ -82,6 +84,10 @@ def check_outline(block, microns):
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
     problems = []
+    size = (microns(die.dx()), microns(die.dy()))
+    if die.xMin() != 0 or die.yMin() != 0 or any(abs(got - fixed) > 0.0005 for got, fixed in zip(size, OUTLINE_UM)):
+        problems.append(f"die at ({microns(die.xMin()):.3f}, {microns(die.yMin()):.3f}), "
+                        f"{size[0]:.3f} x {size[1]:.3f} um, fixed outline {OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f} um")
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         problems.append(f"aspect {aspect:.3f}, target {ASPECT}")
     if core.xMin() != die.xMin() or core.yMin() != die.yMin() or core.xMax() != die.xMax():

@@ -35,7 +35,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: outline, keep-out and scan
+# Floorplan: outline, keep-out and scan. The outline was fixed at RTL freeze from the first
+# synthesis after it; outline.tcl still derives it and warns when the cells no longer fit
+export DIE_AREA = 0 0 233.064 156.480
+export CORE_AREA = $(DIE_AREA)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -43,10 +43,18 @@ set height [expr {sqrt($core_area / $aspect)}]
 set height [expr {$sram_height + round(($height - $sram_height) / $macro_step) * $macro_step}]
 set width [expr {round($core_area / $height / $site_width) * $site_width}]
 
-utl::info FLW 903 [format "Cells %.0f um2 (scan %.0f), macros %.0f um2: outline %.3f x %.3f um" \
+utl::info FLW 903 [format "Cells %.0f um2 (scan %.0f), macros %.0f um2: derived outline %.3f x %.3f um" \
   $cell_area $scan_area $macro_area $width $height]
 
-if {![env_var_exists_and_non_empty DIE_AREA]} {
+# The fixed outline wins; a derived one that differs by more than a macro step means the
+# cells have grown or shrunk since the freeze
+if {[env_var_exists_and_non_empty DIE_AREA]} {
+  lassign $::env(DIE_AREA) x0 y0 x1 y1
+  if {abs(($x1 - $x0) - $width) > $macro_step || abs(($y1 - $y0) - $height) > $macro_step} {
+    utl::warn FLW 904 [format "Fixed outline %.3f x %.3f um differs from the derived one" \
+      [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+} else {
   set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
   set ::env(CORE_AREA) $::env(DIE_AREA)
 }

@@ -84,7 +84,7 @@ fresh clone of commit c4cd0c4 it took 18 minutes and ended with `ci: 7 passed, 0
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make report` | setup slack at global placement and after placement repair in full and reduced mode |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and fill with the GDS |
+| `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the post-route ECO stage, and fill with the GDS |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make layout-picture` | the routed layout as a PNG |
 | `make model` | the two Murphi models (outside CI) |
@@ -103,7 +103,7 @@ in `signoff/pending` under a key without a colon.
 | `tests/scan_shift.sh` | a pattern shifted through every chain of the final netlist in mode shift |
 | `tests/clock_report.tcl` | skew and insertion delay of every domain in full and reduced, all sinks and macro clock pins, through the muxes |
 | `tests/vt_share.py` | SLVT share of the cells, at most 28% |
-| `flow/check_floorplan.py` | outline, utilization as the plan counts it, keep-out empty on M1 to M7, macro rows, pins, taps, signals on M1 to M7, scan chains |
+| `flow/check_floorplan.py` | the fixed outline, utilization as the plan counts it, keep-out empty on M1 to M7, macro rows, pins, taps, signals on M1 to M7, scan chains |
 | `tests/crossing_bounds.tcl` | every register-to-register path between asynchronous clocks bounded at the smaller period with hold cut, in every mode |
 | `tests/grid_check.py` | straps and vias over every macro, no supply shape in the keep-out, feed points on the 40 um pad grid |
 | `tests/clock_mux.sh` | glitch-free switching of the clock mux |
