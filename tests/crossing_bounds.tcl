@@ -3,13 +3,16 @@
 # tclsh runs two openroad sessions for each mode, which source this file again.
 #
 # A crossing starts at a register or macro of one clock and ends at one of another. Paths from
-# ports are interface paths, timed against their own clock, and are left out.
+# ports are interface paths, timed against their own clock, and are left out. Every path of a
+# pair of clocks is listed, not only the worst one into each endpoint, because a second start
+# point can carry its own, looser exception into an endpoint that also has a tight one.
 
 set script [file normalize [info script]]
-set path_limit 100000
+set path_limit 1000000
+set endpoint_limit 1000
 
 # One session: a design, an SDC and a pass. The pass "raw" reads the SDC without its timing
-# exceptions, so that it lists every endpoint that a path from another clock reaches.
+# exceptions, so that it lists every pair of start and end point that another clock joins.
 if {[info exists ::env(CROSSING_DESIGN)]} {
   set design $::env(CROSSING_DESIGN)
   set sdc $::env(CROSSING_SDC)
@@ -114,11 +117,23 @@ if {[info exists ::env(CROSSING_DESIGN)]} {
     return [expr {[llength [get_ports -quiet [get_full_name [get_property $end startpoint]]]] == 0}]
   }
 
-  # The path ends of one search are freed by the next, so each list is used up at once
-  proc max_ends {from to} {
-    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count $::path_limit -endpoint_path_count 1]
+  # Every path of a pair of clocks, one for each set of pins and edges. -unique_paths_to_endpoint
+  # is not used because it dropped a path under its own, looser exception when another start
+  # point of the same endpoint had a tighter one. The path ends of one search are freed by the
+  # next, so each list is used up at once.
+  proc all_ends {from to delay} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count $::path_limit -endpoint_path_count $::endpoint_limit -unique_edges_to_endpoint]
     if {[llength $ends] >= $::path_limit} {
       give_up "$from to $to has $::path_limit paths or more, past what the check lists"
+    }
+    set count {}
+    foreach end $ends {
+      dict incr count [get_full_name [get_property $end endpoint]]
+    }
+    dict for {endpoint paths} $count {
+      if {$paths >= $::endpoint_limit} {
+        give_up "$from to $to has $::endpoint_limit paths or more into $endpoint, past what the check lists"
+      }
     }
     return [lmap end $ends {expr {[from_register $end] ? $end : [continue]}}]
   }
@@ -128,6 +143,10 @@ if {[info exists ::env(CROSSING_DESIGN)]} {
     return [expr {([$end data_required_time] + [$end margin]) * 1e12}]
   }
 
+  proc ends_of {end} {
+    return "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+  }
+
   set bounds {}
   foreach from $clocks {
     foreach to $clocks {
@@ -135,26 +154,30 @@ if {[info exists ::env(CROSSING_DESIGN)]} {
         continue
       }
 
-      foreach end [max_ends $from $to] {
-        set start [get_full_name [get_property $end startpoint]]
-        set endpoint [get_full_name [get_property $end endpoint]]
+      set listed {}
+      foreach end [all_ends $from $to max] {
+        set ends [ends_of $end]
         if {$pass eq "raw"} {
-          puts "ENDPOINT $from $to $endpoint"
+          if {![dict exists $listed $ends]} {
+            dict set listed $ends 1
+            puts "ENDPOINT $from $to $ends"
+          }
         } elseif {[$end is_path_delay]} {
           set bound [bound_of $end]
-          dict set bounds "$from $to" $endpoint $bound
-          puts [format "PATH %s %s bound %.3f %.3f %s %s" $from $to $bound [expr {[$end slack] * 1e12}] $start $endpoint]
+          set earlier {}
+          if {[dict exists $bounds "$from $to" $ends]} {
+            set earlier [dict get $bounds "$from $to" $ends]
+          }
+          dict set bounds "$from $to" $ends [linsert $earlier end $bound]
+          puts [format "PATH %s %s bound %.3f %.3f %s" $from $to $bound [expr {[$end slack] * 1e12}] $ends]
         } else {
-          puts [format "PATH %s %s %s - %.3f %s %s" $from $to [string map {" " _} [$end check_role]] [expr {[$end slack] * 1e12}] $start $endpoint]
+          puts [format "PATH %s %s %s - %.3f %s" $from $to [string map {" " _} [$end check_role]] [expr {[$end slack] * 1e12}] $ends]
         }
       }
 
       if {$pass ne "raw"} {
-        foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min -group_path_count $path_limit -endpoint_path_count 1] {
-          if {![from_register $end]} {
-            continue
-          }
-          puts "HOLD $from $to [string map {" " _} [$end check_role]] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+        foreach end [all_ends $from $to min] {
+          puts "HOLD $from $to [string map {" " _} [$end check_role]] [ends_of $end]"
         }
       }
     }
@@ -163,12 +186,22 @@ if {[info exists ::env(CROSSING_DESIGN)]} {
   # A bound set without -ignore_clock_latency moves with the clock latency, so every clock gets
   # 1 ns of latency and each bound is taken again
   set_clock_latency [expr {1e-9 / [sta::time_ui_sta 1]}] [all_clocks]
-  dict for {pair endpoints} $bounds {
+  dict for {pair paths} $bounds {
     lassign $pair from to
-    foreach end [max_ends $from $to] {
-      set endpoint [get_full_name [get_property $end endpoint]]
-      if {[$end is_path_delay] && [dict exists $endpoints $endpoint] && abs([bound_of $end] - [dict get $endpoints $endpoint]) > 0.5} {
-        puts "LATENCY $from $to [get_full_name [get_property $end startpoint]] $endpoint"
+    foreach end [all_ends $from $to max] {
+      set ends [ends_of $end]
+      if {![$end is_path_delay] || ![dict exists $paths $ends]} {
+        continue
+      }
+      set bound [bound_of $end]
+      set moved 1
+      foreach earlier [dict get $paths $ends] {
+        if {abs($bound - $earlier) <= 0.5} {
+          set moved 0
+        }
+      }
+      if {$moved} {
+        puts "LATENCY $from $to $ends"
       }
     }
   }
@@ -194,6 +227,9 @@ if {![llength $modes]} {
 }
 cd [file dirname [file dirname $script]]
 set out build/checks/crossing_bounds
+if {[info exists ::env(CROSSING_OUT)]} {
+  set out $::env(CROSSING_OUT)
+}
 file mkdir $out
 
 # Bounds may reach the smaller period, within rounding of the timer's arithmetic
@@ -253,7 +289,7 @@ foreach mode $modes {
     continue
   }
 
-  # Clocks, and the endpoints that each pair of clocks reaches without exceptions
+  # Clocks, and the start and end points that each pair of clocks joins without exceptions
   array unset period
   set reached {}
   foreach line [dict get $lines raw] {
@@ -263,8 +299,8 @@ foreach mode $modes {
         set period([lindex $fields 1]) [lindex $fields 2]
       }
       ENDPOINT {
-        lassign $fields - from to endpoint
-        dict set reached "$from $to" $endpoint 1
+        lassign $fields - from to start endpoint
+        dict set reached "$from $to" "$start $endpoint" 1
       }
     }
   }
@@ -272,7 +308,7 @@ foreach mode $modes {
   set pairs {}
   set timed {}
   foreach pair [dict keys $reached] {
-    dict set pairs $pair [dict create paths 0 bounds {} worst {} checks {} holds {} latency {}]
+    dict set pairs $pair [dict create ends {} bounds {} loose {} worst {} checks {} holds {} latency {}]
   }
   foreach line [dict get $lines constrained] {
     set fields [split $line " "]
@@ -281,16 +317,20 @@ foreach mode $modes {
         lassign $fields - from to kind bound slack start endpoint
         set pair "$from $to"
         if {![dict exists $pairs $pair]} {
-          dict set pairs $pair [dict create paths 0 bounds {} worst {} checks {} holds {} latency {}]
+          dict set pairs $pair [dict create ends {} bounds {} loose {} worst {} checks {} holds {} latency {}]
         }
+        set limit [expr {min($period($from), $period($to))}]
         dict with pairs $pair {
-          incr paths
+          dict set ends "$start -> $endpoint" 1
           if {$kind eq "bound"} {
             lappend bounds $bound
+            if {$bound > $limit + $tolerance} {
+              dict set loose "$start -> $endpoint" [format "%.3f ns" [expr {$bound / 1000.0}]]
+            }
           } else {
-            lappend checks "$kind $start -> $endpoint"
+            dict set checks "$kind $start -> $endpoint" 1
           }
-          dict set timed $pair $endpoint 1
+          dict set timed $pair "$start $endpoint" 1
           if {$worst eq "" || $slack < $worst} {
             set worst $slack
           }
@@ -300,16 +340,16 @@ foreach mode $modes {
         lassign $fields - from to role start endpoint
         set pair "$from $to"
         if {![dict exists $pairs $pair]} {
-          dict set pairs $pair [dict create paths 0 bounds {} worst {} checks {} holds {} latency {}]
+          dict set pairs $pair [dict create ends {} bounds {} loose {} worst {} checks {} holds {} latency {}]
         }
         dict with pairs $pair {
-          lappend holds "$role $start -> $endpoint"
+          dict set holds "$role $start -> $endpoint" 1
         }
       }
       LATENCY {
         lassign $fields - from to start endpoint
         dict with pairs "$from $to" {
-          lappend latency "$start -> $endpoint"
+          dict set latency "$start -> $endpoint" 1
         }
       }
     }
@@ -323,13 +363,12 @@ foreach mode $modes {
     set limit [expr {min($period($from), $period($to))}]
     set cut {}
     if {[dict exists $reached $pair]} {
-      foreach endpoint [dict keys [dict get $reached $pair]] {
-        if {![dict exists $timed $pair $endpoint]} {
-          lappend cut $endpoint
+      foreach key [dict keys [dict get $reached $pair]] {
+        if {![dict exists $timed $pair $key]} {
+          lappend cut [join $key " -> "]
         }
       }
     }
-    set loose 0
     set bound_text -
     if {[llength $bounds]} {
       set low [tcl::mathfunc::min {*}$bounds]
@@ -337,11 +376,6 @@ foreach mode $modes {
       set bound_text [format "%.3f" [expr {$high / 1000.0}]]
       if {$high - $low > $tolerance} {
         set bound_text [format "%.3f-%.3f" [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
-      }
-      foreach bound $bounds {
-        if {$bound > $limit + $tolerance} {
-          incr loose
-        }
       }
     }
     set slack_text -
@@ -351,20 +385,21 @@ foreach mode $modes {
 
     set result pass
     set problems {}
-    if {$loose} {
-      lappend problems [format "%s bounded above the smaller period of %.3f ns" [counted $loose path] [expr {$limit / 1000.0}]]
+    if {[dict size $loose]} {
+      set first [lindex [dict keys $loose] 0]
+      lappend problems [format "%s bounded above the smaller period of %.3f ns, first %s at %s" [counted [dict size $loose] path] [expr {$limit / 1000.0}] $first [dict get $loose $first]]
     }
-    if {[llength $latency]} {
-      lappend problems "[counted [llength $latency] path] bounded without -ignore_clock_latency, first [lindex $latency 0]"
+    if {[dict size $latency]} {
+      lappend problems "[counted [dict size $latency] path] bounded without -ignore_clock_latency, first [lindex [dict keys $latency] 0]"
     }
-    if {[llength $checks]} {
-      lappend problems "[counted [llength $checks] path] timed by a plain clock check, first [lindex $checks 0]"
+    if {[dict size $checks]} {
+      lappend problems "[counted [dict size $checks] path] timed by a plain clock check, first [lindex [dict keys $checks] 0]"
     }
-    if {[llength $holds]} {
-      lappend problems "[counted [llength $holds] path] with a hold check, first [lindex $holds 0]"
+    if {[dict size $holds]} {
+      lappend problems "[counted [dict size $holds] path] with a hold check, first [lindex [dict keys $holds] 0]"
     }
     if {[llength $cut]} {
-      lappend problems "[counted [llength $cut] endpoint] reached from $from with no timing at all, first [lindex $cut 0]"
+      lappend problems "[counted [llength $cut] pair] of start and end point with no timing at all, first [lindex $cut 0]"
     }
     if {[llength $problems]} {
       set result FAIL
@@ -372,7 +407,7 @@ foreach mode $modes {
         lappend failures "$label $from -> $to: $problem"
       }
     }
-    puts [format "%-12s %-12s %6d %15s %9.3f %11s %6d %6d %6d %7d  %s" $from $to $paths $bound_text [expr {$limit / 1000.0}] $slack_text [llength $checks] [llength $holds] [llength $cut] [llength $latency] $result]
+    puts [format "%-12s %-12s %6d %15s %9.3f %11s %6d %6d %6d %7d  %s" $from $to [dict size $ends] $bound_text [expr {$limit / 1000.0}] $slack_text [dict size $checks] [dict size $holds] [llength $cut] [dict size $latency] $result]
   }
   if {![dict size $pairs]} {
     lappend failures "$label: no path between two asynchronous clocks, so nothing was checked"

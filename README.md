@@ -104,7 +104,7 @@ in `signoff/pending` under a key without a colon.
 | `tests/clock_report.tcl` | skew and insertion delay of every domain in full and reduced, all sinks and macro clock pins, through the muxes |
 | `tests/vt_share.py` | SLVT share of the cells, at most 28% |
 | `flow/check_floorplan.py` | the fixed outline, utilization as the plan counts it, keep-out empty on M1 to M7, macro rows, pins, taps, signals on M1 to M7, scan chains |
-| `tests/crossing_bounds.tcl` | every register-to-register path between asynchronous clocks bounded at the smaller period with hold cut, in every mode |
+| `tests/crossing_bounds.tcl` | every register-to-register path between asynchronous clocks, each start and end point, bounded at the smaller period with hold cut, in every mode |
 | `tests/grid_check.py` | straps and vias over every macro, no supply shape in the keep-out, feed points on the 40 um pad grid |
 | `tests/clock_mux.sh` | glitch-free switching of the clock mux |
 
@@ -123,9 +123,10 @@ in `signoff/pending` under a key without a colon.
   flow's own clock report overstates their insertion. The project's clock report does not.
 - The core_clk tree has double spacing on its root nets but no double-width rule: the kit's
   width tables make twice the minimum width illegal on M5 to M7.
-- The crossing bounds check looks at the worst path into each endpoint for each pair of
-  clocks, so a second, looser bound into an endpoint that also has a tighter one would not be
-  seen. Paths from ports are left out of it, as interface paths.
+- The crossing bounds check lists every path of each pair of asynchronous clocks, but it
+  compares the bounded paths with the unconstrained ones per pair of start and end register.
+  A `-through` exception that removed one of two paths between the same two registers would
+  not be seen. Paths from ports are left out of it, as interface paths.
 - In shift the scan enable's arrival against each domain clock also times the other domains'
   registers, under the 10 ns crossing bounds of that mode.
 - The macros have typical timing views only, so every path through them is an estimate at SS
