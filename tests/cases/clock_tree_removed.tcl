@@ -1,7 +1,7 @@
 # Bad input for tests/clock_report.tcl: the clock tree database with the ring_clk tree taken out,
 # so every ring_clk sink hangs on the port's net again. The report must fail on ring_clk as 'no tree'.
 #   openroad -no_splash -no_init -exit tests/cases/clock_tree_removed.tcl
-#   tclsh tests/clock_report.tcl build/own_checks/cases/clock_tree_removed.odb
+#   tclsh tests/clock_report.tcl -report build/own_checks/cases/clock_tree_removed.rpt build/own_checks/cases/clock_tree_removed.odb
 
 set results build/flow_be/results/asap7/tpa_top/base
 set output build/own_checks/cases/clock_tree_removed.odb
@@ -15,6 +15,9 @@ set pending [list $root]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -28,6 +31,9 @@ while {[llength $pending]} {
 set moved 0
 foreach inst $buffers {
   set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $buffers [$iterm getInst]] < 0} {
       $iterm disconnect
@@ -39,7 +45,9 @@ foreach inst $buffers {
 foreach inst $buffers {
   set net [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
 }
 puts "ring_clk: [llength $buffers] buffers removed, $moved sinks on the port's net"
 

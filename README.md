@@ -101,7 +101,7 @@ in `signoff/pending` under a key without a colon.
 |---|---|
 | `tests/xcheck.sh` | no control output unknown after reset, four-state Icarus run of the synthesized netlist |
 | `tests/scan_shift.sh` | a pattern shifted through every chain of the final netlist in mode shift |
-| `tests/clock_report.tcl` | skew and insertion delay of every domain in full and reduced, all sinks and macro clock pins, through the muxes |
+| `tests/clock_report.tcl` | skew and insertion delay of every domain in full and reduced at SS, TT and FF, all sinks and macro clock pins, through the muxes; writes the hand-off clock report |
 | `tests/vt_share.py` | SLVT share of the cells, at most 28% |
 | `flow/check_floorplan.py` | the fixed outline, utilization as the plan counts it, keep-out empty on M1 to M7, macro rows, pins, taps, signals on M1 to M7, scan chains |
 | `tests/crossing_bounds.tcl` | every register-to-register path between asynchronous clocks, each start and end point, bounded at the smaller period with hold cut, in every mode |
