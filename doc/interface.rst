@@ -305,6 +305,21 @@ transmit buffer has no room for the next packet (a packet of S segments needs S 
 slots). A DW that is not a token where a token is expected is counted as a framing error
 and skipped.
 
+Behind the FIFO the parser takes one beat in every core cycle. A beat waits only while the
+slots of the packets that it starts are not yet free, while it fills its second or a later
+buffer line (one cycle per line, see *Two descriptor pushes from one beat*), or while a
+bank conflict, a full descriptor queue or a backlog of more than three framing errors
+holds it up. A beat that starts no packet never waits for slots, however full the transmit
+buffer is. Note that the slots of a stored packet count twice for up to two core
+cycles after its descriptor is written, so near a full buffer a packet that starts in
+those cycles can wait up to two cycles longer than its free slots alone would need.
+
+For example, with pcie_clk at the core clock's frequency, as in the capacity run, and no
+transmit credits, TLPs of 16, 8, 4, 2 and 1 slots that each start at DW 0 of a beat and are
+each followed by eight IDL beats fill the last 31 free slots. Every beat holds at most one
+line and none of them waits, so the adapter takes one beat per cycle and ``pcie_in_ready``
+stays high from the first beat to the last.
+
 PCIe output
 -----------
 
@@ -383,9 +398,9 @@ previous grant.
 After a core reset we grant all 64 credits, and after a USB4 reset alone we grant the
 receive slots that are free when the core end leaves reset. Our grant counter takes one
 step per core cycle, so such a first grant is spread over several usb_clk cycles. In full
-mode the 64 credits after a core reset come as grants of 3 or 4 in consecutive cycles, and
-in reduced mode as grants of 6 or 7. The first of them leaves within 8 usb_clk cycles after
-the port's ready rises.
+mode the 64 credits after a core reset come as one grant of the steps taken by then,
+followed by grants of 3 or 4 in consecutive cycles, and in reduced mode of 6 or 7. The
+first grant leaves at the edge given under *Resets at the ports*.
 
 For example, ``usb_rst_n`` is pulsed alone while the receive buffer holds 40 one-slot
 packets. After the reset the adapter grants 24 credits in all, and then one more as each
@@ -553,8 +568,19 @@ included, and not the delivered data segments or the good link-state packets. Th
 are listed in the specification's drop rules.
 
 ``LINK_STATUS`` and the counters are snapshots taken from the core, and a read returns a
-value at most 5 us old. After a ring or core reset they read 0 until the first snapshot
-arrives, at most 5 us after the later of the two resets has ended.
+value at most 5 us old. The exchange of snapshots stops while ``ring_rst_n`` or
+``core_rst_n`` is low. When the later of the two is released, the registers take the core's
+snapshot at the third ring_clk edge after the release (the first rising edge after the
+release counts as the first), and the next snapshot lands three edges later. Up to that
+third edge the registers keep what they held. The core keeps its snapshot through a ring
+reset and clears it in a core reset, which gives the following.
+
+* After a ring reset alone the registers read 0 while the node is in reset, and the first
+  flit that the node handles, at the third edge, already reads the snapshot from before
+  the reset.
+* After a core reset alone a read up to the second edge returns the values from before
+  the reset, and a read from the third edge returns 0 until the next snapshot lands.
+* After both, the registers read 0 until the next snapshot lands.
 
 
 Resets at the ports
@@ -585,9 +611,45 @@ those clocks running, and every clock must run when a reset is released.
 
 No port accepts a transfer while the logic behind it is in reset. Ready and valid outputs
 fall at the first edge of the port's clock after the reset is asserted, and a beat that
-moves at that edge is lost. After the last of the resets that hold a port is released,
-its ready rises within 8 cycles of the port's clock, and the first beat offered when ready
-is high is taken.
+moves at that edge is lost. After the last of the resets that hold a port is released, the
+port comes back at fixed edges of its own clock. The first rising edge after the release is
+edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - Output
+     - Held low by
+     - Rises at edge
+     - First transfer
+   * - ``pcie_in_ready``
+     - ``pcie_rst_n``, ``core_rst_n``
+     - 6
+     - a beat offered by then moves at edge 7
+   * - ``usb_in_ready``
+     - ``usb_rst_n``, ``core_rst_n``
+     - 6
+     - a beat offered by then moves at edge 7
+   * - ``usb_credit_out_valid``
+     - ``usb_rst_n``, ``core_rst_n``
+     - 5, if a receive slot is free
+     - the first grant, in that cycle
+   * - ring node
+     - ``ring_rst_n``
+     -
+     - flits at edges 1 and 2 are dropped, and the flit at edge 3 is the first handled
+
+For ``pcie_in_ready`` the port's reset synchronizer releases at edge 2, the write end of
+the PCIe receive FIFO sees the core end out of reset through its two-flop synchronizer at
+edge 4, the port notes the FIFO's first ready at edge 5 and raises ``pcie_in_ready`` at
+edge 6. ``usb_in_ready`` follows the same steps. The core end leaves reset two core cycles
+after the release, before the link end first samples it at its edge 3, so the figures hold
+at every phase of the clocks in every mode, and also with the link clocks at the core
+clock's frequency. The first grant needs the core's grant counter to have stepped before
+the USB4 end's edge 3, which takes four core cycles after the release. That holds in full
+and reduced mode. With usb_clk as fast as the core clock, as in the capacity run, the first
+grant comes at edge 6 or 7 instead.
 
 .. list-table::
    :header-rows: 1
@@ -626,10 +688,10 @@ is high is taken.
        sent. The ring node keeps answering.
    * - ``ring_rst_n``
      - ``ring_out_valid``
-     - Flits in the node are lost and flits that arrive in the first three ring_clk
-       cycles after the release may be lost. From the fourth edge on, every flit is
-       handled. The registers return to their reset values, the core keeps its
-       configuration, and the tunnel does not notice.
+     - Flits in the node are lost, and so are flits that arrive at the first two ring_clk
+       edges after the release. From the third edge on every flit is handled. The
+       registers return to their reset values, the core keeps its configuration, and the
+       tunnel does not notice.
 
 A core or USB4 reset must come with a path reset at the far end, as the integration notes
 state. Apart from the exit-L1 packet of a PCIe reset in L1 and the reload of the written

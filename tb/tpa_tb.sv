@@ -479,8 +479,19 @@ module tpa_tb;
   int burst_credits = 0;
   int burst_grants = 0;
   realtime burst_last_launch = 0.0;
-  realtime usb_ready_rise_time = -1.0;
   bit burst_checked = 1'b0;
+
+  // Release edges, counted from the first edge of the port's clock after the reset ends. At the
+  // capacity clocks the core's first grant step can miss the USB4 end's third edge.
+  localparam int READY_RISE_EDGE = 6;
+  localparam int RING_FIRST_EDGE = 3;
+  int grant_edge_first = 5;
+  int grant_edge_last = 5;
+  bit usb_grant_due = 1'b1;
+  bit usb_grant_seen = 1'b0;
+  int pcie_first_moves = 0;
+  int usb_first_moves = 0;
+  logic [31:0] link_status_held = '0;
 
   // Sink patterns
   int pcie_out_ready_mode = READY_RANDOM;
@@ -547,6 +558,7 @@ module tpa_tb;
       core_reset_request = 1'b0;
       pcie_abort_pending = 1'b1;
       usb_abort_pending = 1'b1;
+      usb_grant_due = 1'b1;
     end else if (core_release_request && !core_rst_n) begin
       core_rst_n = 1'b1;
       core_release_request = 1'b0;
@@ -587,6 +599,7 @@ module tpa_tb;
   bit ring_quiet_reported = 1'b0;
   int ring_quiet_after = 2;
   bit ring_edge_in_reset = 1'b1;
+  int ring_crossing_up_edges = 0;
 
   always @(posedge pcie_clk_tb) begin
     pcie_edge_time = $realtime;
@@ -625,6 +638,7 @@ module tpa_tb;
 
   always @(posedge ring_clk) begin
     ring_edge_in_reset = !ring_rst_n;
+    ring_crossing_up_edges = ring_rst_n && core_rst_n ? ring_crossing_up_edges + 1 : 0;
     if (ring_edge_in_reset) begin
       ring_quiet = 1'b1;
       ring_quiet_after = 2;
@@ -665,6 +679,7 @@ module tpa_tb;
   pcie_packet pcie_current = null;
   int pcie_offset = 0;
   bit pcie_first_access = 1'b0;
+  bit pcie_ready_held = 1'b0;
 
   function automatic void queue_transmit_packet(input pcie_packet packet, input int idle_words);
     for (int i = 0; i < idle_words; i++) begin
@@ -848,6 +863,9 @@ module tpa_tb;
     out_transfer = pcie_out_valid_seen && pcie_out_ready && !pcie_edge_in_reset;
     if (in_transfer) begin
       accept_transmit_beat();
+      if (pcie_up_edges == READY_RISE_EDGE + 1) begin
+        pcie_first_moves++;
+      end
     end
     if (out_transfer) begin
       receive_pcie_beat(pcie_out_data_seen);
@@ -872,6 +890,7 @@ module tpa_tb;
     end
     if (pcie_abort_pending) begin
       pcie_abort_pending = 1'b0;
+      pcie_first_access = 1'b1;
       abort_transmit_stream();
       if (pcie_current != null) begin
         packets_lost++;
@@ -920,9 +939,17 @@ module tpa_tb;
       default: pcie_out_ready = pcie_rst_n && random_below(100) < 80;
     endcase
 
-    // Ready rises within 8 cycles after release
-    if (checks_armed && pcie_up_edges == 8 && pcie_in_ready !== 1'b1) begin
-      fail("pcie_in_ready not up 8 cycles after the PCIe side left reset");
+    // In the acceptance check every offered beat must move at the next edge
+    if (checks_armed && pcie_ready_held && pcie_in_offered && pcie_in_ready !== 1'b1) begin
+      fail("pcie_in_ready low while the transmit buffer has room for every packet offered");
+      pcie_ready_held = 1'b0;
+    end
+
+    // pcie_in_ready rises at the sixth edge after the later of pcie_rst_n and core_rst_n ends
+    if (checks_armed && pcie_up_edges >= 1 && pcie_up_edges <= READY_RISE_EDGE &&
+        pcie_in_ready !== (pcie_up_edges == READY_RISE_EDGE)) begin
+      fail($sformatf("pcie_in_ready %b after edge %0d of the PCIe side out of reset, expected to rise at edge %0d",
+                     pcie_in_ready, pcie_up_edges, READY_RISE_EDGE));
     end
 
     // The acknowledge and the exit request fall within 4 core and 4 PCIe cycles of the request
@@ -948,7 +975,6 @@ module tpa_tb;
   int usb_offer_flags = 0;
   bit usb_in_segment = 1'b0;
   bit usb_in_ready_seen = 1'b0;
-  bit usb_in_ready_low_seen = 1'b0;
   bit usb_first_access = 1'b0;
   bit usb_out_valid_seen = 1'b0;
   logic [127:0] usb_out_data_seen = '0;
@@ -1278,14 +1304,10 @@ module tpa_tb;
   endfunction
 
   // After power-on the 64 credits leave as grants in consecutive usb_clk cycles, one credit per
-  // core cycle, the first within 8 usb_clk cycles after usb_in_ready rises
+  // core cycle
   function automatic void check_power_on_burst(input int count, input realtime launch);
     int low;
     int high;
-    if (burst_grants == 0 && usb_ready_rise_time >= 0.0 &&
-        launch - usb_ready_rise_time > 8.0 * usb_period() + 0.01) begin
-      fail($sformatf("first grant %0.3f ns after usb_in_ready rose", launch - usb_ready_rise_time));
-    end
     if (burst_grants > 0 && launch - burst_last_launch > usb_period() + 0.01) begin
       fail($sformatf("power-on grants not in consecutive cycles, %0d of 64 credits granted", burst_credits));
     end
@@ -1409,6 +1431,9 @@ module tpa_tb;
     grant = usb_credit_out_valid_seen && !usb_edge_in_reset;
     if (in_transfer) begin
       accept_receive_beat();
+      if (usb_up_edges == READY_RISE_EDGE + 1) begin
+        usb_first_moves++;
+      end
     end
     if (out_transfer) begin
       receive_usb_beat(usb_out_data_seen, usb_out_last_seen);
@@ -1426,6 +1451,8 @@ module tpa_tb;
         (!reset_on_busy_output || (usb_out_valid === 1'b1 && usb_out_last === 1'b1))) begin
       usb_rst_n = 1'b0;
       usb_reset_request = 1'b0;
+      // Credits that the far end holds stand for free slots, which stay free through the reset
+      usb_grant_due = far_receive_credits > 0;
       transmit_prefix_window();
       receive_suffix_window();
       far_end_reset();
@@ -1462,9 +1489,25 @@ module tpa_tb;
     if (checks_armed && check_usb_in_ready && usb_up_edges >= 8 && usb_in_ready !== 1'b1) begin
       fail("usb_in_ready low outside a reset");
     end
-    // A netlist can power up with ready high before its reset reaches the flop, which is no rise
-    if (usb_in_ready === 1'b1 && usb_in_ready_low_seen && usb_ready_rise_time < 0.0) begin
-      usb_ready_rise_time = usb_edge_time;
+
+    // usb_in_ready rises at the sixth edge after the later of usb_rst_n and core_rst_n ends, and the
+    // first grant comes at the fifth when a receive slot is free
+    if (checks_armed && usb_up_edges >= 1 && usb_up_edges <= READY_RISE_EDGE &&
+        usb_in_ready !== (usb_up_edges == READY_RISE_EDGE)) begin
+      fail($sformatf("usb_in_ready %b after edge %0d of the USB4 side out of reset, expected to rise at edge %0d",
+                     usb_in_ready, usb_up_edges, READY_RISE_EDGE));
+    end
+    if (usb_up_edges == 0) begin
+      usb_grant_seen = 1'b0;
+    end else if (checks_armed && usb_up_edges <= grant_edge_last) begin
+      if (usb_credit_out_valid === 1'b1 && usb_up_edges < grant_edge_first) begin
+        fail($sformatf("grant after edge %0d of the USB4 side out of reset, before edge %0d", usb_up_edges,
+                       grant_edge_first));
+      end
+      usb_grant_seen = usb_grant_seen || usb_credit_out_valid === 1'b1;
+      if (usb_up_edges == grant_edge_last && usb_grant_due && !usb_grant_seen) begin
+        fail($sformatf("no grant by edge %0d of the USB4 side out of reset", grant_edge_last));
+      end
     end
 
     // Credits for the adapter's transmit side
@@ -1498,7 +1541,6 @@ module tpa_tb;
     endcase
 
     usb_in_ready_seen = usb_in_ready;
-    usb_in_ready_low_seen = usb_in_ready === 1'b0;
     usb_out_valid_seen = usb_out_valid;
     usb_out_data_seen = usb_out_data;
     usb_out_last_seen = usb_out_last;
@@ -1519,7 +1561,8 @@ module tpa_tb;
   logic [63:0] ring_pipe_flit[2];
   int ring_pipe_kind[2];
   bit ring_pipe_optional[2];
-  int ring_optional_sends = 0;
+  int ring_lost_edges = 0;
+  bit ring_release_reads = 1'b0;
   logic [31:0] ring_control_model = CONTROL_RESET;
   logic [31:0] ring_hop_model = HOP_ID_RESET;
   logic [31:0] ring_response_value[int];
@@ -1644,7 +1687,7 @@ module tpa_tb;
     end else if (ring_release_request && !ring_rst_n) begin
       ring_rst_n = 1'b1;
       ring_release_request = 1'b0;
-      ring_optional_sends = 3;
+      ring_lost_edges = RING_FIRST_EDGE - 1;
     end
     if (!ring_quiet) begin
       ring_quiet_reported = 1'b0;
@@ -1659,7 +1702,12 @@ module tpa_tb;
     valid = 1'b0;
     flit = {random_word(), random_word()};
     if (ring_rst_n) begin
-      if (ring_send.size() > 0) begin
+      if (ring_release_reads && ring_crossing_up_edges >= 1 && ring_crossing_up_edges <= 2) begin
+        // LINK_STATUS at the second and the third edge after a core reset ends
+        flit = {1'b0, 1'b0, NODE_ID, ADDRESS_LINK_STATUS, 16'h7004 + 16'(ring_crossing_up_edges), 32'h0};
+        valid = 1'b1;
+        ring_release_reads = ring_crossing_up_edges == 1;
+      end else if (ring_send.size() > 0) begin
         flit = ring_send.pop_front();
         valid = 1'b1;
       end else if (ring_background_percent > 0 && random_below(100) < ring_background_percent) begin
@@ -1669,7 +1717,8 @@ module tpa_tb;
     end
     ring_in_valid = valid;
     ring_in_data = flit;
-    if (valid) begin
+    // The node drops the flits of the first two edges after its reset ends
+    if (valid && ring_lost_edges == 0) begin
       kind = ring_expectation(flit, expected);
     end else begin
       kind = RING_IDLE;
@@ -1677,9 +1726,9 @@ module tpa_tb;
     end
     ring_pipe_flit[0] = expected;
     ring_pipe_kind[0] = kind;
-    ring_pipe_optional[0] = ring_optional_sends > 0;
-    if (ring_optional_sends > 0) begin
-      ring_optional_sends--;
+    ring_pipe_optional[0] = 1'b0;
+    if (ring_lost_edges > 0) begin
+      ring_lost_edges--;
     end
   endfunction
 
@@ -2020,13 +2069,18 @@ module tpa_tb;
     receive_corrupt_percent = 0;
   endtask
 
-  // Each reset alone, with an access on the first clock edge after it ends
+  // Each reset alone, with an access on the first clock edge after it ends. A beat offered during
+  // the reset moves at the seventh edge, the first at which the port's ready is high.
   task automatic reset_pulse(input string which, input real hold_ns);
     logic [31:0] value;
     bit transmit_was_on;
     bit receive_was_on;
+    int pcie_moves;
+    int usb_moves;
     transmit_was_on = transmit_traffic;
     receive_was_on = receive_traffic;
+    pcie_moves = pcie_first_moves;
+    usb_moves = usb_first_moves;
     case (which)
       "pcie": begin
         pcie_reset_request = 1'b1;
@@ -2036,6 +2090,8 @@ module tpa_tb;
         pcie_release_request = 1'b1;
         while (!pcie_rst_n) #1;
         transmit_traffic = transmit_was_on;
+        repeat (READY_RISE_EDGE + 2) @(posedge pcie_clk_tb);
+        pcie_moves++;
       end
       "usb": begin
         receive_traffic = 1'b0;
@@ -2049,6 +2105,8 @@ module tpa_tb;
         while (!usb_rst_n) #1;
         #(2.0 * usb_period());
         receive_traffic = receive_was_on;
+        repeat (READY_RISE_EDGE) @(posedge usb_clk_tb);
+        usb_moves++;
       end
       "core": begin
         receive_traffic = 1'b0;
@@ -2060,11 +2118,14 @@ module tpa_tb;
           far_hold_until = 1.0e9;
         end else begin
           queue_receive_packet(new_tlp(5), BEAT_BORROW, -1, 32'h0);
+          usb_first_access = 1'b1;
+          usb_moves++;
         end
         ring_read(ADDRESS_ID, value);
         if (value !== ID_VALUE) begin
           fail("the ring node does not answer during a core reset");
         end
+        ring_release_reads = 1'b1;
         #(hold_ns);
         core_release_request = 1'b1;
         while (!core_rst_n) #0.1;
@@ -2075,6 +2136,21 @@ module tpa_tb;
         #(2.0 * usb_period());
         transmit_traffic = transmit_was_on;
         receive_traffic = receive_was_on;
+        repeat (READY_RISE_EDGE) @(posedge usb_clk_tb);
+        pcie_moves++;
+
+        // The status registers keep the last snapshot up to the second ring_clk edge after the
+        // release and take the cleared one at the third
+        while (ring_crossing_up_edges < RING_FIRST_EDGE + 3) @(posedge ring_clk);
+        if (!ring_response_value.exists(16'h7005) || ring_response_value[16'h7005] !== link_status_held) begin
+          fail($sformatf("LINK_STATUS at the second ring_clk edge after a core reset is not the %h held",
+                         link_status_held));
+        end
+        if (!ring_response_value.exists(16'h7006) || ring_response_value[16'h7006] !== 32'h0) begin
+          fail("LINK_STATUS at the third ring_clk edge after a core reset is not 0");
+        end
+        ring_response_value.delete(16'h7005);
+        ring_response_value.delete(16'h7006);
       end
       default: begin
         ring_reset_request = 1'b1;
@@ -2082,11 +2158,25 @@ module tpa_tb;
         #(hold_ns);
         ring_send.push_back({1'b0, 1'b0, NODE_ID, ADDRESS_ID, 16'h7002, 32'h0});
         ring_send.push_back(foreign_flit());
-        ring_send.push_back({1'b0, 1'b0, NODE_ID, ADDRESS_HOP_ID, 16'h7003, 32'h0});
+        ring_send.push_back({1'b0, 1'b0, NODE_ID, ADDRESS_LINK_STATUS, 16'h7003, 32'h0});
+        ring_send.push_back({1'b0, 1'b0, NODE_ID, ADDRESS_HOP_ID, 16'h7004, 32'h0});
         ring_release_request = 1'b1;
         while (!ring_rst_n) #1;
+        repeat (RING_FIRST_EDGE + 4) @(posedge ring_clk);
+
+        // The first flit that the node takes reads the snapshot that the core kept
+        if (!ring_response_value.exists(16'h7003) || ring_response_value[16'h7003] !== link_status_held) begin
+          fail($sformatf("LINK_STATUS at the third ring_clk edge after a ring reset is not the %h held",
+                         link_status_held));
+        end
+        ring_response_value.delete(16'h7003);
+        ring_response_value.delete(16'h7004);
       end
     endcase
+    if (pcie_first_moves != pcie_moves || usb_first_moves != usb_moves) begin
+      fail($sformatf("%s reset: beats at the first edge with ready high, %0d and %0d, expected %0d and %0d",
+                     which, pcie_first_moves, usb_first_moves, pcie_moves, usb_moves));
+    end
   endtask
 
   // Core and ring resets asserted together and released apart. The ring registers return to
@@ -2227,6 +2317,52 @@ module tpa_tb;
              capacity_transmit_last[0] - capacity_transmit_first[0], capacity_receive_last[0] - capacity_receive_first[0]);
   endtask
 
+  // A beat that starts no packet never waits for slots. With the far end's grants held back, TLPs
+  // of 16, 8, 4, 2 and 1 slots fill the last 31 free slots, so each is stored while fewer slots are
+  // left than it takes, and eight IDL beats follow each. Every packet starts at DW 0, so each beat
+  // is at most one line, and at the capacity clocks pcie_in_ready must stay high throughout.
+  task automatic check_parser_acceptance();
+    int sizes[5];
+    longint spent;
+    realtime start;
+    sizes = '{16, 8, 4, 2, 1};
+    far_return_allowance = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      queue_transmit_packet(new_dllp(), 0);
+    end
+    start = $realtime;
+    while (transmit_expected.size() != 0 || transmit_queued.size() != 0 ||
+           far_transmit_spent != far_transmit_granted) begin
+      if ($realtime - start > 5000.0) begin
+        fatal("64 DLLPs not sent before the acceptance check");
+      end
+      #10;
+    end
+    spent = far_transmit_spent;
+
+    queue_transmit_packet(new_tlp(1024), 0);
+    queue_transmit_packet(new_tlp(1024), 0);
+    queue_transmit_packet(new_tlp(64), 0);
+    foreach (sizes[i]) begin
+      queue_transmit_packet(new_tlp(SEGMENT_DWS * sizes[i]), 32);
+    end
+    for (int i = 0; i < 32; i++) begin
+      transmit_words.push_back(32'h0);
+      transmit_word_ends.push_back(1'b0);
+    end
+    pcie_ready_held = 1'b1;
+    while (transmit_words.size() != 0 || pcie_in_offered) begin
+      #10;
+    end
+    pcie_ready_held = 1'b0;
+    #500;
+    if (far_transmit_spent != spent) begin
+      fail("a packet was sent with the far end's grants held back");
+    end
+    far_return_allowance = -1;
+    drain("parser acceptance next to a full buffer");
+  endtask
+
   // Mix A (MIX_SMALL): 5-DW read requests with one Ack DLLP after every four, packed with no idle.
   // Mix B (MIX_FULL): 70-DW TLPs, STP, 4-DW header, 64 DWs of payload and LCRC.
   // DLLPs alone (MIX_DLLP): two DLLPs in every PCIe beat and one in every tunnel beat.
@@ -2281,6 +2417,7 @@ module tpa_tb;
       fail($sformatf("DLLPs alone: transmit %0d, receive %0d beats per 1000 cycles, expected %0d within 5%%",
                      transmit_dllp, receive_dllp, DLLP_BEATS_PER_1000_CYCLES));
     end
+    check_parser_acceptance();
     check_clean_counters("capacity");
   endtask
 
@@ -2840,12 +2977,18 @@ module tpa_tb;
                      receive_delivered_packets - delivered_before));
     end
 
-    // Core reset in mid-traffic; the far end resets its path with it
+    // Core reset in mid-traffic, with the far end in L1 so that the status registers hold a
+    // snapshot that is not 0. The far end resets its path with the core, which leaves L1.
+    queue_link_state(2'b01);
+    expect_register(ADDRESS_LINK_STATUS, 32'h2, "LINK_STATUS with the far end in L1 before a core reset");
+    link_status_held = 32'h2;
     traffic_for(4000.0);
     reset_pulse("core", 100.0);
+    link_status_held = 32'h0;
     traffic_for(5000.0);
     drain("core reset");
     check_clean_counters("core reset");
+    expect_register(ADDRESS_LINK_STATUS, 0, "LINK_STATUS after a core reset");
 
     // Core reset after an odd number of configuration writes. The far end holds its grants and its
     // packets until the reload bound has passed, so every header sent and every segment checked
@@ -2880,6 +3023,9 @@ module tpa_tb;
     // comes after an odd number of configuration writes whatever went before. The core keeps the
     // written HopIDs and l1_enable at 0 while the registers read their reset values.
     switch_rates(1'b1);
+    queue_link_state(2'b01);
+    expect_register(ADDRESS_LINK_STATUS, 32'h2, "LINK_STATUS with the far end in L1 before a ring reset");
+    link_status_held = 32'h2;
     reset_pulse("ring", 100.0);
     ring_write(ADDRESS_HOP_ID, 32'h03C3_02A5);
     ring_write(ADDRESS_CONTROL, 32'h0);
@@ -2900,6 +3046,9 @@ module tpa_tb;
     l1_request = 1'b0;
     expect_no_link_state("ring reset with L1 disabled");
     check_clean_counters("ring reset");
+    queue_link_state(2'b10);
+    expect_register(ADDRESS_LINK_STATUS, 0, "LINK_STATUS after the far end leaves L1");
+    link_status_held = 32'h0;
 
     // Core and ring resets together after an odd number of configuration writes, released 300 ns
     // apart in both orders. The held words are then the reset values, so the core must use HopID 1
@@ -3035,6 +3184,8 @@ module tpa_tb;
     if (test_name == "capacity") begin
       pcie_fast_period = core_period;
       usb_fast_period = core_period;
+      grant_edge_first = 6;
+      grant_edge_last = 7;
     end
     if (test_name == "reduced") begin
       rate_sel_pcie = 1'b1;
@@ -3042,6 +3193,12 @@ module tpa_tb;
     end
     default_patterns();
     check_header_code();
+
+    // The resets run also offers a beat on each input from the release of the power-on reset
+    if (test_name == "resets") begin
+      queue_transmit_packet(new_tlp(5), 0);
+      queue_receive_packet(new_tlp(5), BEAT_BORROW, -1, 32'h0);
+    end
 
     // Power-on reset of every domain, released on each domain's clock
     #60;
@@ -3052,7 +3209,11 @@ module tpa_tb;
     usb_release_request = 1'b1;
     ring_release_request = 1'b1;
     #50;
-    wait_credits_home("power-on reset");
+    drain("power-on reset");
+    if (test_name == "resets" && (pcie_first_moves != 1 || usb_first_moves != 1)) begin
+      fail($sformatf("power-on reset: %0d beats on pcie_in and %0d on usb_in at the first edge that ready allows",
+                     pcie_first_moves, usb_first_moves));
+    end
 
     run_started = 1'b1;
     wait (run_finished);
