@@ -48,7 +48,11 @@ or both to 1 for reduced mode. A mix of the two is not a signed-off mode. Idle m
 moves on any stream port and that both buffers are empty, for example with both
 controllers quiet. Both input clocks of each mux must be running while its select changes,
 because the mux stops the old clock on that clock's own falling edge before it starts the
-new one. Traffic may start again 100 ns after the change.
+new one. Traffic may start again 100 ns after the change, and the selects must then stay
+for at least 100 ns before they change again. Each mux hands over between its inputs
+through synchronizers in both clock domains, and a select that turns back within about
+30 ns of its last change can find both enables high for a few nanoseconds. The netlist
+simulation of the muxes saw pulses down to 0.10 ns in that case.
 
 The selects are not ring registers, so no reset of this block moves a clock mux.
 
