@@ -2376,6 +2376,10 @@ module tpa_tb;
     longint receive_dllp;
     longint transmit_figure;
     longint receive_figure;
+    longint transmit_after;
+    longint receive_after;
+    longint transmit_window;
+    longint receive_window;
     // usb_clk runs as fast as the core here, so usb_in_ready may fall
     check_usb_in_ready = 1'b0;
     transmit_gap_percent = 0;
@@ -2418,6 +2422,26 @@ module tpa_tb;
                      transmit_dllp, receive_dllp, DLLP_BEATS_PER_1000_CYCLES));
     end
     check_parser_acceptance();
+
+    // Mix A after mix B. The bank of a line follows its slot, and the slot that the writer and the
+    // reader of mix A reach depends on the packets before them, so the figure from power-on alone
+    // does not show that the capacity holds after other traffic. Mix B above already follows mix A.
+    transmit_mix = MIX_FULL;
+    receive_mix = MIX_FULL;
+    transmit_traffic = 1'b1;
+    receive_traffic = 1'b1;
+    repeat (4000) @(posedge core_clk);
+    measure_capacity(MIX_SMALL, transmit_after, receive_after);
+    transmit_window = capacity_transmit_last[0] - capacity_transmit_first[0];
+    receive_window = capacity_receive_last[0] - capacity_receive_first[0];
+    drain("mix A after mix B");
+    $display("FIGURE tx_beats_per_1000_cycles_after_traffic %0d", transmit_after);
+    $display("FIGURE rx_beats_per_1000_cycles_after_traffic %0d", receive_after);
+    if (transmit_after < 500 || receive_after < 500) begin
+      fail({$sformatf("capacity of mix A after mix B below 500 beats per 1000 cycles: transmit %0d over %0d cycles, ",
+                      transmit_after, transmit_window),
+            $sformatf("receive %0d over %0d cycles", receive_after, receive_window)});
+    end
     check_clean_counters("capacity");
   endtask
 
