@@ -104,8 +104,8 @@ so it is covered by a later run of the flow and not by the testbench.
        back-to-back DLLPs ran at 0.25 beats a cycle and read requests with Acks at 0.44,
        below the 0.5 required.
      - serious
-     - Line k of slot s lives in bank (k + s) mod 4, and descriptor writes pass a
-       four-entry flop queue. The figures are stated for minimum-size TLPs with DLLPs at
+     - Line k of slot s lives in bank (k + s) mod 4, since changed to (k + 2s) mod 4
+       (row 15), and descriptor writes pass a four-entry flop queue. The figures are stated for minimum-size TLPs with DLLPs at
        link-layer rates and for full-size TLPs. A burst of DLLPs alone runs at 250 beats
        per 1,000 cycles, half the figure, as the specification derives.
      - capacity run, both mixes at 500 beats per 1,000 core cycles or more. The DLLP
@@ -152,3 +152,13 @@ so it is covered by a later run of the flow and not by the testbench.
      - Every tunneled packet spends one credit, link-state packets included, and the
        receiver returns a link-state packet's credit as soon as it has consumed it.
      - l1 run, credit balance after more L1 cycles than there are credits
+   * - 15
+     - Measured after other traffic, minimum-size TLPs with DLLPs ran at 423 beats per
+       1,000 cycles in both directions. With line k of slot s in bank (k + s) mod 4, the
+       last line of a two-line packet and the first line of the next share a bank, and the
+       writer and the reader locked into meeting on every packet.
+     - serious
+     - Line k of slot s lives in bank (k + 2s) mod 4, so a stream of one- and two-line
+       packets never uses one bank twice in a row. This RTL change was made after the
+       freeze, on the failing capacity test.
+     - capacity run, mix A after mix B at 500 beats per 1,000 core cycles or more

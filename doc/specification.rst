@@ -202,7 +202,7 @@ Slots and banks
 
 Buffer space is counted in slots of 256 bytes, which is one tunneled packet and one
 credit. A slot is 16 lines of 128 bits, and each direction has 64 slots. Line ``k``
-(0 to 15) of slot ``s`` lives in bank ``(k + s) mod 4`` at bank address
+(0 to 15) of slot ``s`` lives in bank ``(k + 2s) mod 4`` at bank address
 ``4*s + k/4`` (integer division, 8 bits). A packet of ``L`` DWs takes
 ``N = ceil(L/4)`` lines and ``ceil(N/16)`` consecutive slots, modulo 64. Its line ``n``
 is line ``n mod 16`` of slot ``(start + n/16) mod 64``.
@@ -216,22 +216,28 @@ As an example, slot 5 is spread over the banks as follows.
      - Banks
      - Address
    * - 0, 1, 2, 3
-     - 1, 2, 3, 0
+     - 2, 3, 0, 1
      - 20
    * - 4, 5, 6, 7
-     - 1, 2, 3, 0
+     - 2, 3, 0, 1
      - 21
    * - 8, 9, 10, 11
-     - 1, 2, 3, 0
+     - 2, 3, 0, 1
      - 22
    * - 12, 13, 14, 15
-     - 1, 2, 3, 0
+     - 2, 3, 0, 1
      - 23
 
 Each bank holds four lines of the slot at four different addresses, and a stream that
-walks the slot visits the banks in turn. Short packets in consecutive slots start in
-different banks. A DLLP in slot 5 is one line in bank 1, and a DLLP in slot 6 is one line
-in bank 2, so a writer on slot 6 and a reader on slot 5 do not meet.
+walks the slot visits the banks in turn. Consecutive slots start two banks apart, so a
+stream of one- and two-line packets never uses one bank twice in a row. A two-line TLP in
+slot 5 takes banks 2 and 3, and the next one, in slot 6, takes banks 0 and 1.
+
+The first mapping, ``(k + s) mod 4``, put the last line of a two-line packet and the first
+line of the next into one bank. The writer and the reader of minimum-size TLPs could then
+lock into meeting on every packet, each losing a cycle to the other, and after earlier
+traffic the transmit direction ran at 423 beats per 1,000 cycles instead of 500 (design
+review, row 15).
 
 Descriptor
 ----------
@@ -1051,6 +1057,11 @@ of the core less the keep-out, with the height on the 2.16 um macro step, the ou
 233.064 x 156.480 um, 36,470 um2, and the floorplan is built from it. A later RTL change needs
 a reason from a report, a review or a failing test.
 
+One change has been made since. The capacity run measured minimum-size TLPs after other
+traffic at 423 beats per 1,000 cycles, and the bank of line k of slot s moved from
+``(k + s) mod 4`` to ``(k + 2s) mod 4`` (design review, row 15). It changes two bank-select
+adders and adds no flop, so the cell area and the outline stay as they were.
+
 From the freeze on, the flow takes the outline as fixed figures (``DIE_AREA`` in the flow
 settings) and the floorplan check fails on any other die. The derivation above still runs at
 the floorplan and warns when the outline it gives differs from the fixed one by more than one
@@ -1176,8 +1187,10 @@ and routes again only what the repair changed. Its margins are the sign-off bars
 20 ps for setup and 10 ps for hold. Each mode runs in an OpenROAD session of its own, because
 a session keeps a mode's port delays with their reference pins until it ends. A pass runs
 full, reduced and shift in turn, and the stage repeats the pass until one changes nothing.
-It fails after a third pass that still changes the layout, or when the incremental routing
-leaves a DRC or antenna violation. The report ``5_2_eco.rpt`` gives each mode's slack before
+Where a round changes cells, the nets on them lose their wires and get new global routes, and
+a second session routes them in detail. The router keeps every net that still has its wires
+and routes only the others in its first three passes. The stage fails after a third pass that
+still changes the layout, or when the routing leaves a DRC or antenna violation. The report ``5_2_eco.rpt`` gives each mode's slack before
 and after, the cells inserted, resized or moved, and the nets that were routed again.
 
 Cell count and FIFO depth
@@ -1270,21 +1283,33 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
        500. Each mix is measured once the buffers have filled, over whole packet groups in
        a window of 30,000 core cycles, and rounded to the nearest beat, so the figure does
        not depend on where the window starts. It also prints the DLLP-burst figure and
-       checks it against the 250 derived above, within 5%.
+       checks it against the 250 derived above, within 5%. At the end it holds back the
+       far end's grants and checks the example of the interface document's *PCIe input*:
+       ``pcie_in_ready`` must stay high while TLPs of 16, 8, 4, 2 and 1 slots, each
+       followed by eight IDL beats, fill the last 31 free slots. Mix B follows mix A with
+       no drain between them. Last, mix A is measured again after 4,000 cycles of mix B
+       and printed as ``FIGURE tx_beats_per_1000_cycles_after_traffic`` and
+       ``FIGURE rx_beats_per_1000_cycles_after_traffic``, which must also reach 500.
    * - reduced
      - The workload at the reduced-mode clocks, with the grant latency checked against
        the reduced-mode budget.
    * - resets
      - Each reset alone in mid-traffic, in full mode and ``ring_rst_n`` also in reduced
        mode, with an access on every port in the first cycle that it accepts after the
-       reset ends. It checks that no port accepts during a reset, that only packets inside
-       the loss bounds of *Packets lost to a reset* go missing (also with each output
-       stalled when its side resets), and the credit balance at the end. A PCIe reset in
-       L1 must send exactly one exit-L1 packet, and no other reset any link-state packet.
-       After a core reset following an odd number of configuration writes, the far end
-       holds back until the reload bound has passed, and the written HopIDs and
-       ``l1_enable`` at 0 must then be in effect. After a ring reset the core must keep
-       them. It includes the USB4 reset with 40 one-slot packets held.
+       reset ends, also after power-on. Every run checks the release edges of the table in
+       the interface document's *Resets at the ports* after each release, and this run
+       also checks that a beat moves on each input at edge 7 and that the node drops the
+       flits of edges 1 and 2. With the far end in L1, ``LINK_STATUS`` is read at the
+       second and third ring_clk edges after a core reset and at the third after a ring
+       reset, against the snapshot rules of the interface document's *Registers*. It
+       checks that no port accepts during a reset, that only packets inside the loss
+       bounds of *Packets lost to a reset* go missing (also with each output stalled when
+       its side resets), and the credit balance at the end. A PCIe reset in L1 must send
+       exactly one exit-L1 packet, and no other reset any link-state packet. After a core
+       reset following an odd number of configuration writes, the far end holds back until
+       the reload bound has passed, and the written HopIDs and ``l1_enable`` at 0 must
+       then be in effect. After a ring reset the core must keep them. It includes the USB4
+       reset with 40 one-slot packets held.
    * - rate_switch
      - Both rate selects switched together, full to reduced and back, with both links
        idle and both input clocks of each mux running, and traffic checked after each
@@ -1318,6 +1343,30 @@ the RTL guard both ends of the loop: ``tpa_credit_link`` bounds every credit cou
 checks that the grant counter changes one bit a step, and ``tpa_usb_port`` bounds every grant
 and every received batch at 64.
 
+Surviving mutants
+-----------------
+
+The sign-off mutant check changes one bit of the RTL at a time and runs the testbench. Two
+of its mutants are caught only by the exact checks above. One loses the reset of the first
+stage of the ring end's reset synchronizer for the configuration and status crossing
+(``u_ring_core_rst_sync``), so that end leaves reset one ring_clk edge early. The resets
+run then reads ``LINK_STATUS`` as 0 at the edges where the snapshot held through the reset
+is due. The other holds the parser's admission request high for every beat, so a beat that
+starts no packet waits a cycle after each descriptor write next to a full buffer. The
+capacity run's acceptance check then sees ``pcie_in_ready`` fall.
+
+One mutant survives. It removes the encapsulator's one-cycle wait after a credit spend before
+it commits a link-state packet (``spend_valid`` held at 0 in ``link_state_settled``). That
+wait is redundant in almost every case: after a packet or link-state start the command
+register is full in the next cycle, which blocks a link-state start anyway, and the credit
+unit's compare already counts the spend. What is left is the repayment of a packet held in
+the reader after a USB4 reset while the command register is empty. An exit-L1 request that
+becomes pending in exactly the next cycle is then committed one core cycle earlier. It
+still spends a credit that is held, still leaves after the repaid packet, and the packets
+after it keep their order, so at most the cycle at which it and the next packet reach
+``usb_out`` moves, by one core cycle. The interface leaves that cycle free, so no check at
+the ports can tell this mutant apart.
+
 Measured capacity
 -----------------
 
@@ -1333,22 +1382,32 @@ Measured capacity
      - transmit
      - 550
      - 500
-     - 500
+     - 550
    * - mix A
      - receive
      - 611
      - 500
      - 611
+   * - mix A after mix B
+     - transmit
+     - 550
+     - 500
+     - 524
+   * - mix A after mix B
+     - receive
+     - 611
+     - 500
+     - 550
    * - mix B
      - transmit
      - 921
      - 500
-     - 921
+     - 898
    * - mix B
      - receive
      - 921
      - 500
-     - 921
+     - 897
    * - DLLPs alone
      - transmit
      - 250
@@ -1359,6 +1418,12 @@ Measured capacity
      - 250
      - none
      - 250
+
+After other traffic the writer and the reader of mix A can still settle two slots apart,
+where they meet in a bank on some packets, which gives 524 instead of 550. Mix B loses about
+2.5% against the first bank mapping for the same reason, with the buffer full and the writer
+two slots behind the reader. Short TLPs of three lines, which no requirement covers, now meet
+more often than before and measured 559 to 633, all above 500.
 
 Other simulations
 -----------------

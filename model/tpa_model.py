@@ -129,8 +129,8 @@ def dllp(rng):
 
 
 def line_location(slot, line):
-    """Bank and bank address of line 0..15 of a slot: consecutive slots start in different banks."""
-    return (line + slot) % 4, 4 * slot + line // 4
+    """Bank and bank address of line 0..15 of a slot: consecutive slots start two banks apart."""
+    return (line + 2 * slot) % 4, 4 * slot + line // 4
 
 
 def descriptor(start_slot, length, kind):
@@ -724,7 +724,7 @@ def self_test(seed):
     # Slot storage: every line of every slot has its own bank address, and a stream walks the banks
     locations = {line_location(slot, line) for slot in range(SLOTS) for line in range(LINES_PER_SLOT)}
     test.expect(len(locations) == SLOTS * LINES_PER_SLOT, "slot lines map to distinct bank addresses")
-    test.expect([line_location(slot, 0)[0] for slot in range(4)] == [0, 1, 2, 3], "short packets rotate banks")
+    test.expect([line_location(slot, line)[0] for slot in range(2) for line in range(2)] == [0, 1, 2, 3], "two-line packets in consecutive slots use all four banks")
     test.expect(descriptor(5, MAX_TLP_DWS, KIND_TLP) >> 22 == 17 and descriptor(5, 2, KIND_DLLP) & 0x3F == 5,
                 "descriptor fields")
 

@@ -23,6 +23,11 @@ more for the scan flops, which at 53% utilization of the core less the keep-out 
 outline of 233.064 x 156.480 um (36,470 um2) that the floorplan is built from. A later RTL
 change needs a reason from a report, a review or a failing test.
 
+One change followed, on a failing test: the capacity run measured minimum-size TLPs after
+other traffic at 423 beats per 1,000 core cycles against the required 500, and the buffer's
+bank mapping was changed so that consecutive slots start two banks apart (design review row
+15). The outline stays fixed.
+
 ## Targets and results
 
 The figures come from run signoff-2, recorded in `runs/signoff-2.rst`: the layout built by the
