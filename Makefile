@@ -25,10 +25,10 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan.tcl flow/floorplan.tcl flow/macros
 PLACE_INPUTS = flow/pins.tcl flow/place_repair.tcl flow/scan_chains.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = flow/route_prepare.tcl
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco_repair.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/final_prepare.tcl
 
-.PHONY: synth floorplan place cts route eco final signoff ci-place report check-floorplan picture layout-picture clean FORCE ci model xcheck
+.PHONY: synth floorplan place cts route eco final signoff handoff ci-place report check-floorplan picture layout-picture clean FORCE ci model xcheck
 
 synth: $(WORK)/stage/synth
 floorplan: $(WORK)/stage/floorplan
@@ -70,27 +70,37 @@ $(WORK)/stage/route: $(WORK)/stage/cts $(WORK)/hash/route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-# Post-route ECO: a round of repair and incremental routing in each mode, repeated until a
-# pass over the modes changes nothing. It writes 5_2_route.odb again and reports to 5_2_eco.rpt.
+# Post-route ECO: in each mode a round of repair, and of detailed routing where the repair
+# changed something, repeated until a pass over the modes changes nothing. It writes
+# 5_2_route.odb again and reports to 5_2_eco.rpt.
 ECO_MODES = full reduced shift
 ECO_REPORT = $(WORK)/reports/asap7/tpa_top/base/5_2_eco.rpt
+ECO_CHANGED = $(WORK)/objects/asap7/tpa_top/base/eco_changed
+ECO_ROUND = ECO_REPORT=$(CURDIR)/$(ECO_REPORT) ECO_CHANGED=$(CURDIR)/$(ECO_CHANGED) \
+  ECO_INPUT=$(CURDIR)/$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_2_route.odb
 $(WORK)/stage/eco: $(WORK)/stage/route $(WORK)/hash/eco
 	cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
-	mkdir -p $(dir $(ECO_REPORT))
+	mkdir -p $(dir $(ECO_REPORT)) $(dir $(ECO_CHANGED))
 	: > $(ECO_REPORT)
 	for pass in 1 2 3; do \
 	  echo "pass $$pass" >> $(ECO_REPORT); \
+	  changed=0; \
 	  for mode in $(ECO_MODES); do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${pass}_$$mode \
-	      ECO_MODE=$$mode ECO_REPORT=$(CURDIR)/$(ECO_REPORT) \
-	      ECO_INPUT=$(CURDIR)/$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_2_route.odb || exit 1; \
+	    rm -f $(ECO_CHANGED); \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$${pass}_$$mode \
+	      ECO_MODE=$$mode $(ECO_ROUND) || exit 1; \
+	    if [ -f $(ECO_CHANGED) ]; then \
+	      changed=1; \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${pass}_$${mode}_route \
+	        ECO_MODE=$$mode $(ECO_ROUND) || exit 1; \
+	    fi; \
 	  done; \
-	  if ! sed -n "/^pass $$pass/,\$$p" $(ECO_REPORT) | grep -q "routed again"; then \
+	  if [ $$changed -eq 0 ]; then \
 	    touch $@; \
 	    exit 0; \
 	  fi; \
 	done; \
-	echo "ECO: the third pass still changed the layout" >> $(ECO_REPORT); \
+	echo "the third pass still changed the layout" >> $(ECO_REPORT); \
 	exit 1
 
 # Filler cells, fill, the final report and the GDS
@@ -100,18 +110,34 @@ $(WORK)/stage/final: $(WORK)/stage/eco $(WORK)/hash/final
 	$(ORFS) do-gds
 	touch $@
 
-# The flow to GDS, sign-off and the project's own checks. Sign-off reads the results of this
-# build folder, as signoff/tpa_top.toml names them; every check runs even after a failure.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
+# Hand-off views of the layout that sign-off reads: GDS, LEF, Liberty by mode and corner,
+# netlist, SPEF and stand-alone SDC, with the clock report and the clock mux simulation.
+# Every step runs even after a failure.
 SIGNOFF_WORK = build/flow_be
 SIGNOFF_RESULTS = $(SIGNOFF_WORK)/results/asap7/tpa_top/base
+HANDOFF = build/handoff
+handoff:
+	$(MAKE) final WORK=$(SIGNOFF_WORK)
+	status=0; \
+	bash flow/handoff.sh $(SIGNOFF_RESULTS) $(HANDOFF) || status=1; \
+	mkdir -p $(HANDOFF)/reports; \
+	tclsh tests/clock_report.tcl -report $(HANDOFF)/reports/clock_report.rpt \
+	  $(SIGNOFF_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.spef || status=1; \
+	bash tests/clock_mux_netlist.sh $(SIGNOFF_RESULTS)/6_final.odb build/own_checks/clock_mux_netlist || status=1; \
+	cp build/own_checks/clock_mux_netlist/clock_mux.rpt $(HANDOFF)/reports/clock_mux.rpt || status=1; \
+	exit $$status
+
+# The flow to GDS, the hand-off views, sign-off and the project's own checks. Sign-off reads
+# the results of this build folder, as signoff/tpa_top.toml names them, and holds the
+# committed views under handoff/ equal to the built ones. Every check runs even after a failure.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
 signoff:
 	$(MAKE) final WORK=$(SIGNOFF_WORK)
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/tpa_top.toml --out build/signoff -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	bash tests/xcheck.sh $(SIGNOFF_RESULTS)/1_2_yosys.v || status=1; \
 	bash tests/scan_shift.sh $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
-	tclsh tests/clock_report.tcl $(SIGNOFF_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.spef || status=1; \
 	openroad -no_splash -no_init -exit -python tests/vt_share.py $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	openroad -no_splash -no_init -exit -python flow/check_floorplan.py \
 	  --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb \
@@ -120,6 +146,10 @@ signoff:
 	  $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	tclsh tests/crossing_bounds.tcl $(SIGNOFF_RESULTS)/1_2_yosys.v || status=1; \
 	openroad -no_splash -no_init -exit -python tests/grid_check.py $(SIGNOFF_RESULTS)/6_final.odb signoff/tpa_top.power.toml || status=1; \
+	bash tests/clock_mux.sh || status=1; \
+	tclsh tests/liberty_check.tcl -lib $(HANDOFF)/lib -results $(SIGNOFF_RESULTS) || status=1; \
+	openroad -no_splash -no_init -threads 2 -exit -python tests/path_report.py build/signoff $(SIGNOFF_RESULTS) \
+	  > build/path_report.rst || status=1; \
 	exit $$status
 
 # CI: through global placement

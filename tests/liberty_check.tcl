@@ -1,0 +1,486 @@
+# Port timing of the hand-off Liberty models against flat timing of the routed block
+# Usage: tclsh tests/liberty_check.tcl [-lib FOLDER] [-results FOLDER] [-work FOLDER] [-modes LIST] [-corners LIST]
+# tclsh runs two sessions for each mode and corner, which source this file again: openroad for
+# the flat block and sta for a wrapper that holds the block as one instance of its model.
+
+set script [file normalize [info script]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Largest difference of a port's worst setup or hold slack between the model and the flat block,
+# in ps. The model has one clock-to-output arc, from the late launch, which also serves hold, and
+# the clock muxes spread early and late arrival at the PCIe and USB4 registers by 12 to 23 ps even
+# without derates. Its setup and hold arcs are scalars that ignore the driver's slew. Together
+# they moved a port by up to 14 ps in full mode at the slow corner.
+set tolerance 15.0
+
+proc corner_libraries {corner} {
+  set process [string toupper $corner]
+  set libraries {}
+  foreach vt {L R SL} {
+    foreach family {AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120} {
+      lassign [split $family _] group date
+      lappend libraries [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${date}.lib*]
+    }
+  }
+  return $libraries
+}
+
+# Worst setup and hold slack of every port that is not a clock, in ps; inf where no path is timed
+proc write_port_slacks {stream {tag PORT}} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set slacks {}
+    foreach property {slack_max slack_min} {
+      set slack [get_property $port $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        set slack inf
+      }
+      lappend slacks $slack
+    }
+    puts $stream [join [list $tag $name [get_property $port direction] {*}$slacks] \t]
+  }
+}
+
+# Flat session: the routed block, its parasitics and the mode's own constraints
+if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "flat"} {
+  set mode $::env(LIBERTY_CHECK_MODE)
+  set corner $::env(LIBERTY_CHECK_CORNER)
+  set results $::env(LIBERTY_CHECK_RESULTS)
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
+  read_db $results/6_final.odb
+  read_spef $results/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/tpa_top_$mode.sdc
+
+  set stream [open $::env(LIBERTY_CHECK_OUTPUT) w]
+
+  # Reference registers of the port delays, as the constraints chose them
+  foreach clock {core_clk pcie_clk usb_clk ring_clk} {
+    set reference_register($clock) [dict get [at_mean_arrival $clock] -reference_pin]
+  }
+
+  # Slacks as sign-off times them, for the record
+  write_port_slacks $stream SIGNOFF
+
+  # write_timing_model sets every derate aside and writes nominal arcs, and the model can't share
+  # clock path with a register inside the block, so both sides are timed without derates and
+  # without clock reconvergence pessimism removal
+  unset_timing_derate
+  sta::set_crpr_enabled 0
+
+  # Clock arrival at each reference register, early and late
+  foreach clock {core_clk pcie_clk usb_clk ring_clk} {
+    set early [get_property $reference_register($clock) arrival_min_rise]
+    set late [get_property $reference_register($clock) arrival_max_rise]
+    puts $stream [join [list REFERENCE $clock [get_full_name $reference_register($clock)] $early $late] \t]
+  }
+  write_port_slacks $stream
+  close $stream
+  exit
+}
+
+# Wrapper session: a top level with the block as one instance of its Liberty model, and the
+# mode's port environment with its budgets moved from the mean clock arrival to the clock pin
+if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wrapper"} {
+  set mode $::env(LIBERTY_CHECK_MODE)
+  set corner $::env(LIBERTY_CHECK_CORNER)
+  set work $::env(LIBERTY_CHECK_WORK)
+
+  # Reference arrivals from the flat session
+  set stream [open $::env(LIBERTY_CHECK_FLAT)]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "REFERENCE"} {
+      lassign $line - clock - early late
+      set arrival($clock,early) $early
+      set arrival($clock,late) $late
+    }
+  }
+  close $stream
+
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+  read_liberty $::env(LIBERTY_CHECK_MODEL)
+
+  # Wrapper netlist from the block's port declarations
+  set stream [open $::env(LIBERTY_CHECK_RESULTS)/6_final.v]
+  set netlist [read $stream]
+  close $stream
+  if {![regexp {module tpa_top \(([^;]*)\);} $netlist -> port_list]} {
+    error "no module tpa_top in the netlist"
+  }
+  set declarations {}
+  set connections {}
+  foreach {- direction width name} [regexp -all -inline -line {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\S+);$} $netlist] {
+    lappend declarations " $direction $width $name;"
+    lappend connections "    .$name\($name\)"
+  }
+  if {![llength $declarations]} {
+    error "no port declarations of tpa_top in the netlist"
+  }
+  set stream [open $work/wrapper_$mode.v w]
+  puts $stream "module tpa_wrapper ([string trim $port_list]);"
+  puts $stream [join $declarations \n]
+  puts $stream " tpa_top u_block (\n[join $connections ,\n]);"
+  puts $stream "endmodule"
+  close $stream
+  read_verilog $work/wrapper_$mode.v
+  link_design tpa_wrapper
+
+  # The mode's constraints, replayed in a child interpreter that records every command. Object
+  # queries become tokens, and at_mean_arrival becomes a marker for the budget's reference.
+  set recorded {}
+  proc record {args} {
+    lappend ::recorded $args
+    return ""
+  }
+  proc token {kind args} {
+    return [list @$kind [join $args]]
+  }
+  set child [interp create]
+  foreach command {create_clock create_generated_clock set_clock_uncertainty set_case_analysis
+                   set_disable_timing set_propagated_clock set_timing_derate set_driving_cell set_load
+                   set_input_delay set_output_delay set_max_delay set_false_path} {
+    $child alias $command record $command
+  }
+  foreach query {get_ports get_clocks get_cells get_pins get_lib_cells all_inputs all_outputs all_clocks} {
+    $child alias $query token $query
+  }
+  $child eval {
+    set ::clock_tree_built 1
+    proc at_mean_arrival {clock} {
+      return [list -clock $clock -reference_pin @mean]
+    }
+    rename source tcl_source
+    proc source {file} {
+      if {$file eq "/opt/signoff/sdc.tcl"} {
+        return
+      }
+      uplevel #0 [list tcl_source $file]
+    }
+  }
+  $child eval [list source constraints/tpa_top_$mode.sdc]
+  interp delete $child
+
+  # Clocks on ports keep their names; a generated clock becomes its master, which reaches the
+  # model's clock pin with the same waveform
+  set master {}
+  foreach command $recorded {
+    if {[lindex $command 0] eq "create_generated_clock"} {
+      set name_index [lsearch -exact $command -name]
+      set master_index [lsearch -exact $command -master_clock]
+      if {$name_index < 0 || $master_index < 0} {
+        error "generated clock without -name or -master_clock: $command"
+      }
+      dict set master [lindex $command $name_index+1] [lindex $command $master_index+1]
+    }
+  }
+
+  # A token as an object query of the wrapper; empty for an object inside the block
+  proc object {word} {
+    if {[llength $word] != 2 || ![string match @* [lindex $word 0]]} {
+      return $word
+    }
+    lassign $word kind names
+    switch $kind {
+      @get_ports {
+        return [get_ports $names]
+      }
+      @get_clocks {
+        return [get_clocks [lsort -unique [lmap name $names {expr {[dict exists $::master $name] ? [dict get $::master $name] : $name}}]]]
+      }
+      @all_inputs {
+        return [all_inputs]
+      }
+      @all_outputs {
+        return [all_outputs]
+      }
+      @all_clocks {
+        return [all_clocks]
+      }
+      default {
+        return ""
+      }
+    }
+  }
+
+  proc inside {command} {
+    foreach word $command {
+      if {[llength $word] == 2 && [lindex $word 0] in {@get_cells @get_pins @get_lib_cells}} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set excluded {}
+  foreach command $recorded {
+    set name [lindex $command 0]
+    switch $name {
+      set_max_delay {
+        # A bound from ports that ignores clock latency has no counterpart in the model, whose
+        # arcs count from its clock pins: those ports are left out of the comparison
+        set from [lindex $command [lsearch -exact $command -from]+1]
+        if {"-ignore_clock_latency" in $command && [lindex $from 0] eq "@get_ports"} {
+          foreach port [get_ports [lindex $from 1]] {
+            lappend excluded [get_full_name $port]
+          }
+          continue
+        }
+        $name {*}[lmap word [lrange $command 1 end] {object $word}]
+      }
+      create_clock - set_case_analysis - set_driving_cell - set_load - set_false_path {
+        if {[inside $command]} {
+          puts "WRAPPER left out, inside the block: $command"
+          continue
+        }
+        $name {*}[lmap word [lrange $command 1 end] {object $word}]
+      }
+      set_clock_uncertainty {
+        set clock [lindex $command end]
+        if {[lindex $clock 0] eq "@get_clocks" && [dict exists $master [lindex $clock 1]]} {
+          continue
+        }
+        $name {*}[lmap word [lrange $command 1 end] {object $word}]
+      }
+      set_input_delay - set_output_delay {
+        # An input budget B against the reference register's clock arrival A becomes B + A
+        # against the clock at the model's pin, and an output budget B becomes B - A. The late
+        # arrival serves a late launch and an early capture the early one, as in the flat timing.
+        set words [lrange $command 1 end]
+        set options {}
+        set sides {}
+        set add {}
+        set arguments {}
+        for {set index 0} {$index < [llength $words]} {incr index} {
+          set word [lindex $words $index]
+          switch -- $word {
+            -clock - -reference_pin {
+              dict set options $word [lindex $words [incr index]]
+            }
+            -max - -min {
+              lappend sides $word
+            }
+            -add_delay {
+              set add -add_delay
+            }
+            default {
+              lappend arguments $word
+            }
+          }
+        }
+        lassign $arguments delay ports
+        if {![llength $sides]} {
+          set sides {-max -min}
+        }
+        set clock [dict get $options -clock]
+        foreach side $sides {
+          set offset 0.0
+          if {[dict exists $options -reference_pin]} {
+            if {$name eq "set_input_delay"} {
+              set offset [expr {$side eq "-max" ? $arrival($clock,late) : $arrival($clock,early)}]
+            } else {
+              set offset [expr {$side eq "-max" ? -$arrival($clock,early) : -$arrival($clock,late)}]
+            }
+          }
+          $name -clock [object [list @get_clocks $clock]] $side {*}$add [expr {$delay + $offset}] [object $ports]
+        }
+      }
+      create_generated_clock - set_disable_timing - set_propagated_clock {
+        # Inside the block, and already in the model's arcs
+        continue
+      }
+      set_timing_derate {
+        # The model's arcs are nominal, and the flat session drops the derates too
+        continue
+      }
+      default {
+        error "no rule for $name in the wrapper"
+      }
+    }
+  }
+  set_propagated_clock [all_clocks]
+
+  set stream [open $::env(LIBERTY_CHECK_OUTPUT) w]
+  foreach port [lsort -unique $excluded] {
+    puts $stream [join [list EXCLUDED $port] \t]
+  }
+  write_port_slacks $stream
+  close $stream
+  exit
+}
+
+# Driver: both sessions for each mode and corner, then the comparison
+array set option [list -lib handoff/lib -results build/flow_be/results/asap7/tpa_top/base \
+  -work build/liberty_check -modes {full reduced shift} -corners {ss ff}]
+foreach {key value} $argv {
+  if {![info exists option($key)]} {
+    puts "usage: tclsh tests/liberty_check.tcl \[-lib FOLDER\] \[-results FOLDER\] \[-work FOLDER\] \[-modes LIST\] \[-corners LIST\]"
+    exit 2
+  }
+  set option($key) $value
+}
+cd [file dirname [file dirname $script]]
+file mkdir $option(-work)
+set threads 2
+
+proc read_slacks {file} {
+  set slacks {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "PORT"} {
+      lassign $line - port direction setup hold
+      dict set slacks $port [list $setup $hold]
+    } elseif {[lindex $line 0] eq "SIGNOFF"} {
+      lassign $line - port direction setup hold
+      dict set ::signoff_slacks $port [list $setup $hold]
+    } elseif {[lindex $line 0] eq "EXCLUDED"} {
+      lappend ::excluded [lindex $line 1]
+    }
+  }
+  close $stream
+  return $slacks
+}
+
+set failures 0
+set rows {}
+foreach mode $option(-modes) {
+  foreach corner $option(-corners) {
+    set model $option(-lib)/tpa_top_${mode}_$corner.lib
+    set flat $option(-work)/flat_${mode}_$corner.tsv
+    set wrapper $option(-work)/wrapper_${mode}_$corner.tsv
+    set environment [list env LIBERTY_CHECK_MODE=$mode LIBERTY_CHECK_CORNER=$corner LIBERTY_CHECK_RESULTS=$option(-results) \
+      LIBERTY_CHECK_WORK=$option(-work) LIBERTY_CHECK_MODEL=$model LIBERTY_CHECK_FLAT=$flat]
+    if {![file exists $model]} {
+      puts "LIBERTY FAIL $mode $corner: no model $model"
+      incr failures
+      continue
+    }
+    set failed 0
+    foreach {step tool} {flat openroad wrapper sta} {
+      set output $option(-work)/${step}_${mode}_$corner.tsv
+      set log $option(-work)/${step}_${mode}_$corner.log
+      file delete $output
+      set started [clock seconds]
+      set command [list {*}$environment LIBERTY_CHECK_STEP=$step LIBERTY_CHECK_OUTPUT=$output \
+        $tool -no_splash -threads $threads -exit $script >& $log]
+      if {$tool eq "openroad"} {
+        set command [linsert $command end-3 -no_init]
+      }
+      if {[catch {exec {*}$command}] && ![file exists $output] || ![file exists $output]} {
+        puts "LIBERTY FAIL $mode $corner: the $step session ended without its slacks, see $log"
+        set failed 1
+        break
+      }
+      if {![catch {exec grep -E {^(\[ERROR|Error)} $log} errors]} {
+        puts "LIBERTY FAIL $mode $corner: the $step session reported errors, see $log\n$errors"
+        set failed 1
+        break
+      }
+      puts "LIBERTY $mode $corner $step session [expr {[clock seconds] - $started}] s"
+    }
+    if {$failed} {
+      incr failures
+      continue
+    }
+
+    # Compare each port's worst setup and hold slack
+    set excluded {}
+    set signoff_slacks {}
+    set flat_slacks [read_slacks $flat]
+    set wrapper_slacks [read_slacks $wrapper]
+    set compared 0
+    set missed 0
+    if {[llength $excluded]} {
+      puts "LIBERTY $mode $corner: left out, bounded by set_max_delay -ignore_clock_latency from the port: [join $excluded]"
+    }
+    dict for {port pair} $flat_slacks {
+      if {$port in $excluded} {
+        continue
+      }
+      if {![dict exists $wrapper_slacks $port]} {
+        puts "LIBERTY FAIL $mode $corner: $port is missing in the wrapper"
+        incr missed
+        continue
+      }
+      foreach check {setup hold} flat_slack $pair model_slack [dict get $wrapper_slacks $port] {
+        if {$flat_slack eq "inf" && $model_slack eq "inf"} {
+          continue
+        }
+        if {$flat_slack eq "inf" || $model_slack eq "inf"} {
+          lappend rows [list inf $mode $corner $port $check $flat_slack $model_slack]
+          incr missed
+          continue
+        }
+        incr compared
+        set difference [expr {$model_slack - $flat_slack}]
+        lappend rows [list [expr {abs($difference)}] $mode $corner $port $check $flat_slack $model_slack]
+        if {abs($difference) > $tolerance} {
+          incr missed
+        }
+      }
+    }
+    if {[dict size $wrapper_slacks] != [dict size $flat_slacks]} {
+      puts "LIBERTY FAIL $mode $corner: [dict size $wrapper_slacks] ports in the wrapper, [dict size $flat_slacks] in the block"
+      incr missed
+    }
+    if {$compared == 0} {
+      puts "LIBERTY FAIL $mode $corner: no port slack to compare"
+      incr missed
+    }
+    puts "LIBERTY $mode $corner: $compared slacks compared, $missed outside $tolerance ps or timed on one side only"
+
+    # What the comparison sets aside: the model against sign-off's own flat timing
+    set worst {0 {}}
+    dict for {port pair} $signoff_slacks {
+      if {$port in $excluded || ![dict exists $wrapper_slacks $port]} {
+        continue
+      }
+      foreach check {setup hold} signoff_slack $pair model_slack [dict get $wrapper_slacks $port] {
+        if {"inf" ni [list $signoff_slack $model_slack] && $model_slack - $signoff_slack > [lindex $worst 0]} {
+          set worst [list [expr {$model_slack - $signoff_slack}] "$port $check"]
+        }
+      }
+    }
+    puts [format "LIBERTY %s %s: against sign-off's flat timing, with derates and pessimism removal, the model is at most %.1f ps optimistic (%s)" \
+      $mode $corner [lindex $worst 0] [lindex $worst 1]]
+    if {$missed} {
+      incr failures
+    }
+  }
+}
+
+# Largest differences, a port timed on one side only first
+puts [format "\n%-8s %-6s %-28s %-6s %10s %10s %10s" mode corner port check flat model difference]
+set shown 0
+foreach row [lsort -decreasing -real -index 0 [lmap row $rows {lreplace $row 0 0 [expr {[lindex $row 0] eq "inf" ? 1e30 : [lindex $row 0]}]}]] {
+  lassign $row difference mode corner port check flat_slack model_slack
+  if {$difference >= 1e30} {
+    set difference "one side"
+  } else {
+    set difference [format %.2f [expr {$model_slack - $flat_slack}]]
+  }
+  puts [format "%-8s %-6s %-28s %-6s %10s %10s %10s" $mode $corner $port $check $flat_slack $model_slack $difference]
+  if {[incr shown] == 12} {
+    break
+  }
+}
+
+if {$failures} {
+  puts "LIBERTY FAIL: $failures of [expr {[llength $option(-modes)] * [llength $option(-corners)]}] mode and corner pairs"
+  exit 1
+}
+puts "LIBERTY PASS: every port's worst setup and hold slack within $tolerance ps of flat timing"

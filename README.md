@@ -90,7 +90,8 @@ fresh clone of commit c4cd0c4 it took 18 minutes and ended with `ci: 7 passed, 0
 | `make report` | setup slack at global placement and after placement repair in full and reduced mode |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the post-route ECO stage, and fill with the GDS |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views of the signed-off layout in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, stand-alone SDC, the clock report and the clock mux simulation |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make layout-picture` | the routed layout as a PNG |
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | the four-state reset check in Icarus on the synthesized netlist |
