@@ -1187,10 +1187,14 @@ and routes again only what the repair changed. Its margins are the sign-off bars
 20 ps for setup and 10 ps for hold. Each mode runs in an OpenROAD session of its own, because
 a session keeps a mode's port delays with their reference pins until it ends. A pass runs
 full, reduced and shift in turn, and the stage repeats the pass until one changes nothing.
-Where a round changes cells, the nets on them lose their wires and get new global routes, and
-a second session routes them in detail. The router keeps every net that still has its wires
-and routes only the others in its first three passes. The stage fails after a third pass that
-still changes the layout, or when the routing leaves a DRC or antenna violation. The report ``5_2_eco.rpt`` gives each mode's slack before
+Where a round changes cells, the nets on them get new global routes, and a second session
+routes the design in detail again. It routes every signal net from its global route, not only
+the changed ones, because the router's incremental mode broke on this design's routed
+database: with four hold buffers inserted it reported 1.36 million markers in its first pass,
+broke connections on nets that the round had not touched, and crashed. A round that changes
+something therefore costs a full detailed route, about 50 minutes on 8 threads. The stage
+fails after a third pass that still changes the layout, or when the routing leaves a DRC or
+antenna violation. The report ``5_2_eco.rpt`` gives each mode's slack before
 and after, the cells inserted, resized or moved, and the nets that were routed again.
 
 Cell count and FIFO depth

@@ -1,5 +1,8 @@
-# Detailed routing of the nets that an ECO round left without wires. The router keeps every
-# net that still has its wires and, in its first three passes, routes only the others.
+# Detailed routing after an ECO round. The round left the nets on changed cells without wires
+# and gave them new global routes. The router's incremental mode, which keeps the other nets'
+# wires, broke on this design's routed database: four hold buffers gave 1.36 million markers in
+# its first pass, broken connections on untouched nets and a crash. So every signal net is routed
+# again from its global route, as in the flow's own detailed routing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -7,20 +10,21 @@ set mode $::env(ECO_MODE)
 set report [open $::env(ECO_REPORT) a]
 read_db $::env(ECO_INPUT)
 
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_2_eco_${mode}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 {*}$route_args
 
-# Long rerouted nets can break the antenna rules again
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
-}
-
+# Diode repair would need the incremental route again, so an antenna violation stops the stage
 set antennas [check_antennas]
 set violations 0
 if {[file exists $drc_report]} {
