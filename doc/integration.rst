@@ -137,32 +137,59 @@ is 0 in the functional modes.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository with the installed
-tools.
+``make handoff`` builds every view into ``build/handoff`` from the routed database that the
+sign-off run judges. The LEF, the Liberty models, the SDC and the two reports are also kept
+under ``handoff/`` in the repository, and the sign-off run holds them equal to the ones just
+built. The GDS, the netlist and the SPEF are built only.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - How it is made
    * - GDS
-     - the routed layout
+     - ``gds/tpa_top.gds``
+     - the flow's final GDS. The SRAM macros ``fakeram_256x64`` and ``fakeram7_64x28``
+       are black boxes in it, and the chip merges their own layout.
    * - LEF
-     - the abstract with its pins and obstructions, and the keep-out left open on M1
-       to M7 for the loop filter
+     - ``lef/tpa_top.lef``
+     - OpenROAD's abstract of the routed block. Signal pins are on M4 and M5 at the edges,
+       obstructions cover M1 to M7 except the keep-out, and ``VDD`` and ``VSS`` are pins on
+       the M8 and M9 straps only.
    * - Liberty
-     - one timing model for each mode (full, reduced, shift) at the slow and fast
-       corners
+     - ``lib/tpa_top_MODE_CORNER.lib``, ``lib/tpa_top_MODE_CORNER_min.lib``
+     - two timing models for each mode (full, reduced, shift) at SS and FF, written from
+       the routed block with its extracted parasitics, the mode's clocks and case analysis,
+       and no driving cell, load or port delay, each in a session with one corner loaded.
+       The first is for setup and the ``_min`` model for hold: their clock-to-output arcs
+       give the late and the early arrival at the output pin with a 10 fF load.
    * - Netlist
-     - the final Verilog netlist with scan stitched
+     - ``netlist/tpa_top.v``
+     - the final Verilog netlist, scan stitched
    * - SPEF
-     - parasitics extracted from the final layout for each corner
+     - ``spef/tpa_top_CORNER.spef``
+     - the flow's extraction of the final layout. The kit has one set of extraction rules,
+       so the SS, TT and FF files are the same.
    * - SDC
-     - the constraints of each mode, with the reason for each exception
+     - ``sdc/tpa_top_MODE.sdc``
+     - each mode's constraints as written out after they are read on the routed block, so
+       that the port delays name the reference registers directly
    * - Reports
-     - the clock-mux switching simulation and the per-mode skew and insertion of
-       pcie_clk and usb_clk
+     - ``reports/clock_mux.rpt``, ``reports/clock_report.rpt``
+     - the netlist simulation of both clock muxes at SS and FF, and the skew and insertion
+       of every clock in full and reduced at SS, TT and FF
 
-The SRAM macros are ``fakeram_256x64`` and ``fakeram7_64x28``, whose abstract models
-have a typical corner only, so every figure that rests on their timing or power is an
-estimate.
+The models carry the block's clock insertion in their arcs, so the parent times each port
+on the clock at our pin. A port budget of B that the block's SDC counts from the mean
+arrival A of the port's clock at our registers is, at our pin, an input delay of B + A (late
+A) for setup and A (early A) for hold, and an output delay of B - A for setup and -A for
+hold. The PCIe and USB4 ports are timed on the selected mux input, ``pcie_g4_clk`` or
+``pcie_g3_clk`` and ``usb_g3_clk`` or ``usb_g2_clk``, since the models know only the clocks
+at the pins.
+
+The models are written with an ideal edge at every input pin, and their setup and hold
+values at the data inputs are single figures. With the specification's driver and load,
+tests/liberty_check.tcl finds every port's worst setup and hold slack within 9 ps of flat
+timing of the routed block in every mode and corner. A parent that drives our inputs with
+slower edges than a ``BUFx4_ASAP7_75t_R`` should keep that much margin.

@@ -36,8 +36,9 @@ session() {
 # Abstract
 session lef HANDOFF_STEP=lef HANDOFF_CORNERS=ss
 
-# Constraints of each mode, then one model for each mode and corner. A session with both corners
-# loaded would give the fast model the slow clock-to-output.
+# Constraints of each mode, then the models of each mode and corner: tpa_top_MODE_CORNER.lib from
+# the late launch for setup, and tpa_top_MODE_CORNER_min.lib from the early launch for hold. A
+# session with both corners loaded would give the fast model the slow clock-to-output.
 for mode in full reduced shift; do
   session "sdc_$mode" HANDOFF_STEP=sdc HANDOFF_MODE=$mode HANDOFF_CORNERS="ss ff"
 done

@@ -33,6 +33,56 @@ proc write_with_header {file comment text} {
   close $stream
 }
 
+# Early and late arrival at every output for each clock edge and transition, from the time of
+# the edge, keyed by port, clock port, timing type and transition
+proc port_arrivals {} {
+  set clock_ports {}
+  set edge_time {}
+  foreach clock [all_clocks] {
+    dict set clock_ports [get_name $clock] [lmap source [get_property $clock sources] {get_full_name $source}]
+    lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise fall
+    dict set edge_time "[get_name $clock] ^" $rise
+    dict set edge_time "[get_name $clock] v" $fall
+  }
+  set arrivals {}
+  foreach port [all_outputs] {
+    sta::redirect_string_begin
+    report_arrival -digits 5 $port
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {![regexp {^\s*\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]
+          || ![dict exists $clock_ports $clock]} {
+        continue
+      }
+      set type [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]
+      set start [dict get $edge_time "$clock $edge"]
+      foreach related [dict get $clock_ports $clock] {
+        foreach transition {rise fall} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
+          if {[string is double -strict $early] && [string is double -strict $late]} {
+            dict set arrivals "[get_full_name $port] $related $type $transition" \
+              [list [expr {$late - $start}] [expr {$early - $start}]]
+          }
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Linear interpolation in a one-dimensional table, and extrapolation beyond its ends
+proc table_value {index values x} {
+  if {[llength $index] != [llength $values] || [llength $index] < 2} {
+    error "table of [llength $values] values over [llength $index] points"
+  }
+  set segment 0
+  while {$segment < [llength $index] - 2 && $x > [lindex $index $segment+1]} {
+    incr segment
+  }
+  lassign [lrange $index $segment $segment+1] x0 x1
+  lassign [lrange $values $segment $segment+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
 proc read_file {file} {
   set stream [open $file]
   set text [read $stream]
@@ -160,15 +210,16 @@ switch $step {
     set corner [lindex $corners 0]
     read_spef $results/6_final.spef
 
-    # The mode's written constraints without the port environment, so that the chip's drivers,
-    # loads and port delays apply. The muxed clocks are generated on an inner pin, and the model
-    # keeps only arcs to clocks on ports, so each is replaced by its master, which reaches the
-    # same registers through the mux with the same latency.
+    # The mode's written constraints without port delays and drivers, so that the chip's own
+    # apply. The port loads stay for the arrivals below, and write_timing_model sets them aside
+    # itself. The muxed clocks are generated on an inner pin, and the model keeps only arcs to
+    # clocks on ports, so each is replaced by its master, which reaches the same registers
+    # through the mux with the same latency.
     set generated {}
     set kept ""
     foreach command [sdc_commands $out/sdc/tpa_top_$mode.sdc] {
       regexp {^\s*(\S*)} $command -> name
-      if {$name in {set_input_delay set_output_delay set_driving_cell set_load}} {
+      if {$name in {set_input_delay set_output_delay set_driving_cell}} {
         continue
       }
       if {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\]} $command -> clock master]} {
@@ -193,6 +244,15 @@ switch $step {
     puts -nonewline $stream $kept
     close $stream
     read_sdc $scratch/tpa_top_${mode}_model.sdc
+
+    # Arrival at each output from each clock edge, early and late, at the specification's load
+    # and with derates set aside as write_timing_model does
+    unset_timing_derate
+    set routed [port_arrivals]
+    set port_load {}
+    foreach port [all_outputs] {
+      dict set port_load [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    }
 
     write_timing_model -library_name tpa_top_${mode}_$corner -cell_name tpa_top $scratch/tpa_top_${mode}_$corner.lib
 
@@ -224,7 +284,61 @@ switch $step {
       set groups {}
       lappend lines $line
     }
-    write_with_header $out/lib/tpa_top_${mode}_$corner.lib "/* $header */" [join $lines \n]
+
+    # Clock-to-output arcs, late for the model and early for the hold-side model (_min).
+    # write_timing_model takes each arc from the late launch only, and the clock muxes and the
+    # test_mode bypass start the early launch up to about 50 ps ahead even without derates. It also
+    # starts from the arrival without the port load and adds the driver's own delay change
+    # for the load, which misses the load's effect through the wire to the pin (up to 21 ps on
+    # scan_out[14]). Each table is therefore moved so that it gives the routed arrival, late or
+    # early, at the specification's load plus the pin's own capacitance, as a parent reads it,
+    # and it keeps its slope over the load.
+    foreach side {max min} {
+      set side_lines {}
+      set pin ""
+      set related ""
+      set type ""
+      set table ""
+      set pin_capacitance 0
+      set index {}
+      set replaced 0
+      foreach line [split [join $lines \n] \n] {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {^\s*related_pin : "([^"]*)";} $line -> related
+        regexp {^\s*timing_type : (\S+);} $line -> type
+        if {[regexp {^\s*timing\(\) \{} $line]} {
+          set related ""
+          set type ""
+          set table ""
+        }
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+        regexp {^\s*capacitance : (\S+);} $line -> pin_capacitance
+        if {[regexp {^\s*index_1\("([^"]*)"\);$} $line -> values]} {
+          set index [lmap value [split $values ,] {string trim $value}]
+        }
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+            && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> prefix values suffix]} {
+          set key "$pin $related $type [string range $table 5 end]"
+          if {![dict exists $routed $key] || ![dict exists $port_load $pin]} {
+            error "no arrival at $pin from $related ($type [string range $table 5 end])"
+          }
+          lassign [dict get $routed $key] late early
+          set load [expr {[dict get $port_load $pin] + $pin_capacitance}]
+          set shift [expr {($side eq "max" ? $late : $early) - [table_value $index [split $values ,] $load]}]
+          set line $prefix[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$suffix
+          incr replaced
+        }
+        if {$side eq "min" && [regexp {^\s*library \((\S+)\) \{} $line -> library]} {
+          set line [string map [list "($library)" "(${library}_min)"] $line]
+        }
+        lappend side_lines $line
+      }
+      if {$replaced == 0} {
+        error "no clock-to-output arc found in the model of $mode at $corner"
+      }
+      set suffix [expr {$side eq "min" ? "_min" : ""}]
+      write_with_header $out/lib/tpa_top_${mode}_$corner$suffix.lib "/* $header */" [join $side_lines \n]
+    }
   }
 
   default {

@@ -1,17 +1,19 @@
 # Port timing of the hand-off Liberty models against flat timing of the routed block
 # Usage: tclsh tests/liberty_check.tcl [-lib FOLDER] [-results FOLDER] [-work FOLDER] [-modes LIST] [-corners LIST]
 # tclsh runs two sessions for each mode and corner, which source this file again: openroad for
-# the flat block and sta for a wrapper that holds the block as one instance of its model.
+# the flat block and sta for a wrapper that holds the block as one instance of its models.
 
 set script [file normalize [info script]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Largest difference of a port's worst setup or hold slack between the model and the flat block,
-# in ps. The model has one clock-to-output arc, from the late launch, which also serves hold, and
-# the clock muxes spread early and late arrival at the PCIe and USB4 registers by 12 to 23 ps even
-# without derates. Its setup and hold arcs are scalars that ignore the driver's slew. Together
-# they moved a port by up to 14 ps in full mode at the slow corner.
-set tolerance 15.0
+# Largest difference of a port's worst setup or hold slack between the models and the flat block,
+# in ps. Setup is read from the late model and hold from the early one, so the clock muxes' spread
+# of early and late launch no longer counts. What remains comes from the models being written with
+# an ideal edge at every input pin, where the specification's driver gives about 18 ps: the
+# scalar setup and hold values of the data inputs move by up to 8.0 ps (scan_in[0] in shift at
+# the slow corner), and every ring output by 6.2 ps, which follows the ring_clk pin. At the fast
+# corner nothing moves by more than 5.7 ps.
+set tolerance 9.0
 
 proc corner_libraries {corner} {
   set process [string toupper $corner]
@@ -81,19 +83,44 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "fl
   unset_timing_derate
   sta::set_crpr_enabled 0
 
-  # Clock arrival at each reference register, early and late
+  # Clock arrival at each reference register. An input budget launches from the register's early
+  # or late arrival. An output budget is checked against the register as capture clock, where
+  # OpenSTA pairs a generated clock's late source latency with the early delays after the mux for
+  # hold, and the reverse for setup. Those two arrivals are taken from a timed output path, and
+  # are left out (-) where no output is timed against the register.
   foreach clock {core_clk pcie_clk usb_clk ring_clk} {
+    set reference [get_full_name $reference_register($clock)]
     set early [get_property $reference_register($clock) arrival_min_rise]
     set late [get_property $reference_register($clock) arrival_max_rise]
-    puts $stream [join [list REFERENCE $clock [get_full_name $reference_register($clock)] $early $late] \t]
+    set capture {}
+    foreach port [all_outputs] {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -to $port -path_delay $delay] {
+          if {[$end is_output_delay] && [get_name [$end target_clk]] eq $clock
+              && [get_full_name [[$end target_clk_path] pin]] eq $reference} {
+            dict set capture $delay [sta::time_sta_ui [$end target_clk_delay]]
+          }
+        }
+      }
+      if {[dict size $capture] == 2} {
+        break
+      }
+    }
+    foreach delay {max min} {
+      if {![dict exists $capture $delay]} {
+        dict set capture $delay -
+      }
+    }
+    puts $stream [join [list REFERENCE $clock $reference $early $late [dict get $capture max] [dict get $capture min]] \t]
   }
   write_port_slacks $stream
   close $stream
   exit
 }
 
-# Wrapper session: a top level with the block as one instance of its Liberty model, and the
-# mode's port environment with its budgets moved from the mean clock arrival to the clock pin
+# Wrapper session: a top level with the block as one instance of its Liberty models (setup from
+# the late one, hold from the early one _min), and the mode's port environment with its budgets
+# moved from the mean clock arrival to the clock pin
 if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wrapper"} {
   set mode $::env(LIBERTY_CHECK_MODE)
   set corner $::env(LIBERTY_CHECK_CORNER)
@@ -103,9 +130,11 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
   set stream [open $::env(LIBERTY_CHECK_FLAT)]
   foreach line [split [read $stream] \n] {
     if {[lindex $line 0] eq "REFERENCE"} {
-      lassign $line - clock - early late
+      lassign $line - clock - early late setup_capture hold_capture
       set arrival($clock,early) $early
       set arrival($clock,late) $late
+      set arrival($clock,setup_capture) $setup_capture
+      set arrival($clock,hold_capture) $hold_capture
     }
   }
   close $stream
@@ -113,7 +142,8 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
   foreach library [corner_libraries $corner] {
     read_liberty $library
   }
-  read_liberty $::env(LIBERTY_CHECK_MODEL)
+  read_liberty -max $::env(LIBERTY_CHECK_MODEL)
+  read_liberty -min $::env(LIBERTY_CHECK_MIN_MODEL)
 
   # Wrapper netlist from the block's port declarations
   set stream [open $::env(LIBERTY_CHECK_RESULTS)/6_final.v]
@@ -258,8 +288,9 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
       }
       set_input_delay - set_output_delay {
         # An input budget B against the reference register's clock arrival A becomes B + A
-        # against the clock at the model's pin, and an output budget B becomes B - A. The late
-        # arrival serves a late launch and an early capture the early one, as in the flat timing.
+        # against the clock at the model's pin, and an output budget B becomes B - A. Inputs take
+        # the late or early launch arrival, outputs the setup or hold capture arrival, as the
+        # flat timing does.
         set words [lrange $command 1 end]
         set options {}
         set sides {}
@@ -293,7 +324,13 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
             if {$name eq "set_input_delay"} {
               set offset [expr {$side eq "-max" ? $arrival($clock,late) : $arrival($clock,early)}]
             } else {
-              set offset [expr {$side eq "-max" ? -$arrival($clock,early) : -$arrival($clock,late)}]
+              set capture [expr {$side eq "-max" ? $arrival($clock,setup_capture) : $arrival($clock,hold_capture)}]
+              if {$capture eq "-"} {
+                # Flat timing checks no output against this register, so neither does the wrapper
+                puts "WRAPPER left out, no output timed against the reference of $clock: $command $side"
+                continue
+              }
+              set offset [expr {-$capture}]
             }
           }
           $name -clock [object [list @get_clocks $clock]] $side {*}$add [expr {$delay + $offset}] [object $ports]
@@ -360,12 +397,19 @@ set rows {}
 foreach mode $option(-modes) {
   foreach corner $option(-corners) {
     set model $option(-lib)/tpa_top_${mode}_$corner.lib
+    set min_model $option(-lib)/tpa_top_${mode}_${corner}_min.lib
     set flat $option(-work)/flat_${mode}_$corner.tsv
     set wrapper $option(-work)/wrapper_${mode}_$corner.tsv
     set environment [list env LIBERTY_CHECK_MODE=$mode LIBERTY_CHECK_CORNER=$corner LIBERTY_CHECK_RESULTS=$option(-results) \
-      LIBERTY_CHECK_WORK=$option(-work) LIBERTY_CHECK_MODEL=$model LIBERTY_CHECK_FLAT=$flat]
-    if {![file exists $model]} {
-      puts "LIBERTY FAIL $mode $corner: no model $model"
+      LIBERTY_CHECK_WORK=$option(-work) LIBERTY_CHECK_MODEL=$model LIBERTY_CHECK_MIN_MODEL=$min_model LIBERTY_CHECK_FLAT=$flat]
+    set missing 0
+    foreach file [list $model $min_model] {
+      if {![file exists $file]} {
+        puts "LIBERTY FAIL $mode $corner: no model $file"
+        set missing 1
+      }
+    }
+    if {$missing} {
       incr failures
       continue
     }
