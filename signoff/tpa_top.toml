@@ -101,3 +101,7 @@ built = "build/handoff/lib/*.lib"
 [[rebuilt]]
 committed = "handoff/sdc/*.sdc"
 built = "build/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/reports/*.rpt"
+built = "build/handoff/reports/*.rpt"
