@@ -1,21 +1,23 @@
 name,figure,value
 tpa_top,bench_credit_loop_full_ns,3.15
-tpa_top,bench_credit_loop_reduced_ns,-29.6
-tpa_top,bench_cycles,89058
+tpa_top,bench_credit_loop_reduced_ns,2.4
+tpa_top,bench_cycles,90758
 tpa_top,bench_rx_beats_per_1000_cycles,611
+tpa_top,bench_rx_beats_per_1000_cycles_after_traffic,550
 tpa_top,bench_rx_dllp_beats_per_1000_cycles,250
-tpa_top,bench_tx_beats_per_1000_cycles,500
+tpa_top,bench_tx_beats_per_1000_cycles,550
+tpa_top,bench_tx_beats_per_1000_cycles_after_traffic,524
 tpa_top,bench_tx_dllp_beats_per_1000_cycles,250
-tpa_top,cell_area_um2,7563.99
+tpa_top,cell_area_um2,7564.12
 tpa_top,core_area_um2,36434.9
 tpa_top,die_area_um2,36469.9
 tpa_top,excepted_endpoints,26848
 tpa_top,exceptions,20
-tpa_top,hold_slack_ns,0.004294
+tpa_top,hold_slack_ns,0.004656
 tpa_top,max_delays_ns,16.141
 tpa_top,period_ns,0.941
-tpa_top,power_mw,123.495
-tpa_top,setup_slack_ns,0.068469
-tpa_top,synth_cells,43132
+tpa_top,power_mw,123.346
+tpa_top,setup_slack_ns,0.032178
+tpa_top,synth_cells,43127
 tpa_top,timed_endpoints,75743
-tpa_top,wire_length_um,344825
+tpa_top,wire_length_um,346003
