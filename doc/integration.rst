@@ -86,6 +86,56 @@ have the same insertion in both modes. Inside the block, insertion is at most 35
 core_clk and 420 ps on pcie_clk and usb_clk, mux included, with 80 ps of skew in each
 domain.
 
+The parent balances its clock tree against our insertion delay, the latest arrival at a
+register clock pin counted from our pin, mux included. Run signoff-3 measured it from the
+final parasitics, and ``reports/clock_report.rpt`` of the hand-off gives every figure.
+
+.. list-table:: Insertion delay at our registers in run signoff-3 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+     - Skew at SS
+   * - ``core_clk``
+     - full and reduced
+     - 246.2
+     - 191.2
+     - 168.2
+     - 39.0
+   * - ``pcie_g4_clk`` into pcie_clk
+     - full
+     - 318.6
+     - 237.4
+     - 199.7
+     - 28.6
+   * - ``pcie_g3_clk`` into pcie_clk
+     - reduced
+     - 324.3
+     - 239.9
+     - 200.9
+     - 28.6
+   * - ``usb_g3_clk`` into usb_clk
+     - full
+     - 334.1
+     - 240.4
+     - 192.8
+     - 33.2
+   * - ``usb_g2_clk`` into usb_clk
+     - reduced
+     - 343.1
+     - 245.5
+     - 195.9
+     - 33.2
+   * - ``ring_clk``
+     - full and reduced
+     - 95.2
+     - 72.7
+     - 61.7
+     - 5.8
+
 The port budgets count from the mean arrival of the port's clock at our port registers,
 so the parent times the PCIe ports on the selected PCIe PHY clock and the USB4 ports on
 the selected lane clock, each with our insertion delay as given by the Liberty models.
@@ -109,9 +159,11 @@ keep-out and the north edge only.
 Power
 =====
 
-The block is fed where the parent's grid lands on our M9 straps. The sign-off of the
-block models these feeds as pads of 16 um on a 40 um grid for each net, so the parent must
-land on the M9 straps at least that densely. Static IR drop inside the block is held
+The block's supply pins are ``VDD`` and ``VSS`` on its M9 straps, 3.2 um wide at a 40 um
+pitch for each net, and on the M8 straps beneath them, as the LEF gives them. The block is
+fed where the parent's grid lands on our M9 straps. The sign-off of the block models these
+feeds as pads of 16 um on a 40 um grid for each net, so the parent must land on the M9
+straps at least that densely. Static IR drop inside the block is held
 within 3% on each rail, from those feed points to the cells, at the power of the
 workload run with 3 mW for each 256x64 macro and 1 mW for each 64x28 macro.
 

@@ -61,3 +61,21 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck)
      - 7,564 standard cells
+   * - `eco-1 <eco-1.rst>`_
+     - 03be164 (ECO scripts) on the layout of signoff-2
+     - post-route ECO stage
+     - +68.5 (SS), no repair
+     - 0
+     - +4.3 (FF)
+     - 0
+     - see the record
+     - unchanged
+   * - `signoff-3 <signoff-3.rst>`_
+     - 73f6d55 to 03be164 (flow), 0fccf25 (sign-off)
+     - clean rebuild to GDS with the ECO stage, whole sign-off run, SIGNOFF PASS
+     - +32.2 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 7,564 standard cells

@@ -8,9 +8,9 @@ a second 16 KB buffer and rebuilds the framed PCIe stream with idle fill, return
 the buffer drains. The block is one flat level, `tpa_top`, in ASAP7 at 1.0625 GHz, with 16
 `fakeram_256x64` and 2 `fakeram7_64x28` macros, in the modes full, reduced and shift.
 
-![Layout of run signoff-2](runs/signoff-2.png)
+![Layout of run signoff-3](runs/signoff-3.png)
 
-The picture is the routed layout of run signoff-2, drawn from its GDS by
+The picture is the routed layout of run signoff-3, drawn from its GDS by
 `flow/layout_picture.py` (M2 to M7 and the macro outlines): the transmit buffer's macro row
 along the north edge, the receive buffer's along the south edge, each with its descriptor
 macro at the middle of the band's edge, and the empty keep-out of the USB4 lane PLL's loop
@@ -30,48 +30,47 @@ bank mapping was changed so that consecutive slots start two banks apart (design
 
 ## Targets and results
 
-The figures come from run signoff-2, recorded in `runs/signoff-2.rst`: the layout built by the
-flow of commit c41f60f and judged by `make signoff` at commit 4b04e4b, which ran the sign-off
-command in the modes full, reduced and shift at SS, TT and FF, and the project's own checks.
+The figures come from run signoff-3, recorded in `runs/signoff-3.rst`: the layout rebuilt from
+an empty build folder in a fresh clone, by the flow of commit 03be164 with its ECO stage, and
+judged at commit 0fccf25 by the sign-off command in the modes full, reduced and shift at SS,
+TT and FF, and by the project's own checks.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS in full, reduced and shift at SS, TT and FF | SIGNOFF PASS, 28 checks passed | `signoff` |
-| core clock | 0.941 ns | setup +68.5 ps at SS, +312.9 at TT, +414.5 at FF (full and reduced); +2,008 ps in shift | slack |
-| hold | no negative slack | +21.5 ps at SS, +13.9 at TT, +4.3 at FF, every mode | slack |
-| skew within each domain | 80 ps | core_clk 39.9 ps, pcie_clk 26.3 ps, usb_clk 28.2 ps, ring_clk 4.8 ps (SS) | clock report |
-| insertion delay | 350 ps core_clk, 420 ps pcie_clk and usb_clk | 246.4 ps, 325.3 ps, 336.8 ps (SS, reduced; full is lower) | clock report |
-| clock slew | 60 ps at TT | 41.2 ps | clocks |
+| core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF (full and reduced); +1,808 ps in shift | slack |
+| hold | no negative slack | +17.9 ps at SS, +10.8 at TT, +4.7 at FF, every mode | slack |
+| skew within each domain | 80 ps | core_clk 39.0 ps, pcie_clk 28.6 ps, usb_clk 33.2 ps, ring_clk 5.8 ps (SS) | clock report |
+| insertion delay | 350 ps core_clk, 420 ps pcie_clk and usb_clk | 246.2 ps, 324.3 ps, 343.1 ps (SS, reduced; full is lower) | clock report |
+| clock slew | 60 ps at TT | 41.3 ps | clocks |
+| clock mux switching | no pulse under half the faster input period | 1,608 switches a corner at SS and FF; shortest pulses equal the steady clock's own (0.9955 ns at the pcie_clk mux, 1.5947 ns at the usb_clk mux) | clock mux simulation |
 | static IR drop | 3% per rail | VDD 2.45%, VSS 1.78%, both at the receive descriptor macro | ir |
-| DRC and LVS | clean | no violation of the 258 rules the check judges; every pin and port on its net, traced through metal and vias since the kit has no LVS deck | drc, lvs |
+| DRC and LVS | clean | no violation of the rules the check judges, on 77 of 384 windows; every pin and port on its net, traced through metal and vias since the kit has no LVS deck | drc, lvs |
 | SLVT share of cells | at most 28% | 6.1% | vt share |
-| utilization | 53% | 53.1% at the floorplan, 55.8% placed | floorplan check |
-| size | about 50,000 placed instances | 49,523 placed cells and 18 macros | placement |
+| outline and utilization | 233.064 x 156.480 um, 53% | 233.064 x 156.480 um; 53.1% at the floorplan, 55.8% placed | floorplan check |
+| size | about 50,000 placed instances | 49,466 placed cells and 18 macros | placement |
 | signal layers | M1 to M7, nothing in the keep-out on M1 to M7 | none above M7, keep-out empty | floorplan check |
-| scan | 16 chains, each in one domain | 16 chains, 1,002 bits through each with none wrong | scan shift |
-| power on the workload | no limit | 123.5 mW at TT, 103.9 mW of it in the macros | power |
-| transmit capacity | 500 beats per 1,000 core cycles | 500 (minimum-size TLPs with DLLPs), 921 (full-size TLPs) | bench capacity |
-| receive capacity | 500 beats per 1,000 core cycles | 611 (minimum-size TLPs with DLLPs), 921 (full-size TLPs) | bench capacity |
+| scan | 16 chains, each in one domain | 16 chains, 10,063 scan flops, a pattern through each with none wrong | scan shift |
+| hand-off models | port slacks close to flat timing | within 9 ps in every mode and corner | Liberty check |
+| power on the workload | no limit | 123.3 mW at TT, 103.9 mW of it in the macros | power |
+| transmit capacity | 500 beats per 1,000 core cycles | 550 (minimum-size TLPs with DLLPs), 524 (the same after full-size TLPs), 898 (full-size TLPs) | bench capacity |
+| receive capacity | 500 beats per 1,000 core cycles | 611, 550 after full-size TLPs, 897 | bench capacity |
 | credit loop | grant within 6 core + 4 usb_clk cycles of the freed slot | latest grant 3.15 ns after the packet's last beat leaves, against 18.4 ns | bench credits |
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | mutants |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, two Murphi models of the credit and
-link-state protocol, the reference model, the RTL of every unit (frozen), the testbench with
-nine runs, coverage and mutants, the constraints of the three modes, and the flow from RTL to
-GDS. The layout of run signoff-2 passes the whole sign-off run in every mode and corner
-(`SIGNOFF PASS`) and every own check, and `signoff/pending` is empty.
-
-`make signoff NUM_CORES=14` from a clean checkout of commit c4cd0c4 rebuilt the layout from
-synthesis to GDS with the same router figures and ended its sign-off run with `SIGNOFF PASS`
-(28 checks, the record check included: setup +68.5 ps, hold +4.3 ps, 49,523 placed cells, as
-in signoff-2). Its own checks were still running when these notes were written, so for them
-the figures above are those of signoff-2.
+link-state protocol, the reference model, the RTL of every unit (frozen, with one change on a
+failing test), the testbench with nine runs, coverage and mutants, the constraints of the
+three modes, the flow from RTL to GDS with its post-route ECO stage, and the hand-off views.
+The layout of run signoff-3, rebuilt from an empty build folder, passes the whole sign-off run
+in every mode and corner (`SIGNOFF PASS`) and every own check, and `signoff/pending` is empty.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
-and the macros have typical timing views only.
+and the macros have typical timing views only. The ECO stage routes the whole design again
+when a round changes cells (run eco-1).
 
 ## Building and testing
 
@@ -112,19 +111,24 @@ in `signoff/pending` under a key without a colon.
 | `flow/check_floorplan.py` | the fixed outline, utilization as the plan counts it, keep-out empty on M1 to M7, macro rows, pins, taps, signals on M1 to M7, scan chains |
 | `tests/crossing_bounds.tcl` | every register-to-register path between asynchronous clocks, each start and end point, bounded at the smaller period with hold cut, in every mode |
 | `tests/grid_check.py` | straps and vias over every macro, no supply shape in the keep-out, feed points on the 40 um pad grid |
-| `tests/clock_mux.sh` | glitch-free switching of the clock mux |
+| `tests/clock_mux.sh` | glitch-free switching of the clock mux in RTL, built of kit cells |
+| `tests/clock_mux_netlist.sh` | both muxes in the routed netlist with SDF delays at SS and FF, over 800 switches each way: no pulse at the mux output or at a tree leaf shorter than half the faster input period, less the steady clock's own duty distortion; writes the hand-off report |
+| `flow/check_abstract.py` | the LEF abstract: a pin for every port, supply pins on M8 and M9 only, obstructions on M1 to M7 outside the keep-out, the fixed outline |
+| `tests/liberty_check.tcl` | the Liberty models in a wrapper with the specification's budgets, driver and load against flat timing of the routed block: every port's worst setup and hold slack within 9 ps, every mode and corner |
+| `tests/path_report.py` | the run record's worst paths by class, hold buffers by what they drive, and the worst IR spot, from a sign-off run's reports |
 
 ## Known weaknesses
 
-- The transmit capacity for minimum-size TLPs with DLLPs is exactly the required 500 beats
-  per 1,000 cycles, with no margin. Under a backlog the descriptor ring alternates its single
-  SRAM port between writes and reads.
+- Minimum-size TLPs with DLLPs reach 550 beats per 1,000 cycles from power-on, but 524 after
+  full-size TLPs: the writer and the reader can settle two slots apart and meet in a bank on
+  some packets. That is 5% over the requirement, found in 216 simulated histories, not a
+  proof. Full-size TLPs lost about 2.5% with the bank change (898), and short TLPs of three
+  lines, which no requirement covers, fell to 559 to 633.
 - After a core reset alone the configuration returns within 20 ring_clk cycles, and a
   tunneled packet that arrives before that is checked against the default HopID. The far end
   must wait 200 ns after its path reset, as the integration notes say.
-- Two mutants over all modules survive: the first stage of one reset synchronizer losing its
-  reset, and a stuck admission term that only delays the parser by up to two cycles. Neither
-  changes what the ports show, as far as the bench can reach.
+- One control mutant survives, a stuck term of the encapsulator's link-state condition. The
+  specification's verification section shows why no port can tell it apart.
 - OpenROAD's `report_clock_latency` counts the mux path twice for pcie_clk and usb_clk, so the
   flow's own clock report overstates their insertion. The project's clock report does not.
 - The core_clk tree has double spacing on its root nets but no double-width rule: the kit's
@@ -138,6 +142,20 @@ in `signoff/pending` under a key without a colon.
 - The macros have typical timing views only, so every path through them is an estimate at SS
   and FF, and their power in the IR analysis is what their Liberty and the specification's
   figures give.
+- The ECO stage cannot route incrementally: OpenROAD's incremental detailed route broke on the
+  routed database (run eco-1), so a round that changes cells routes the whole design again.
+  Its rounds load both corners in one session and read shift setup about 40 ps more
+  pessimistic than sign-off does.
+- The Liberty models have ideal edges at their inputs and single setup and hold figures, so
+  the model check holds them to 9 ps of flat timing, not less. They carry no on-chip
+  variation, which the parent's sign-off must add.
+- A rate select that turns back within about 30 ns of its last change can find both enables
+  of its mux high and pass pulses of 0.1 ns. The integration notes hold each select for 100 ns,
+  and the netlist simulation switches them no faster. At the pcie_clk leaf the steady clock's
+  low phase is 0.98 ns at SS, because rise and fall delays of the tree differ, so the
+  simulation bounds each pulse by the steady one rather than by the 1.0 ns figure. Icarus
+  takes the SDF's unconditional arcs and late values only and models no metastability.
+- DRC is judged on the windows that the sign-off command samples, not on the whole die.
 
 ## Tools
 
