@@ -1452,6 +1452,22 @@ selected input, and that ``test_mode`` passes the first input. Two broken muxes,
 the cross-coupling of the enables and one with rising-edge enable flops, must fail it. A report
 per mode gives skew and insertion of every domain, pcie_clk and usb_clk through their muxes.
 
+The same switching runs again on the routed layout. The cells that each mux and one leaf of its
+tree depend on (the port buffers, both muxes and the tree buffers on the way) are cut from the
+final netlist by query and simulated in Icarus with SDF delays written at SS and at FF. Both
+inputs run at random phases, and both selects change together at random times, each standing
+100 to 300 ns, over 800 times each way at each corner. Each pulse at the mux output and at the
+leaf must be no shorter than half the faster input's period, less the distortion that the
+steady clock itself shows at that point, because the tree's rise and fall delays differ. The
+delays must agree with the timer's within 2 ps. The two broken muxes, applied to the same
+database, must fail it.
+
+The hand-off Liberty models are checked in a wrapper that holds the block as one instance of
+its model, with the port budgets, driver and load of the constraints. Every port's worst setup
+and hold slack must lie within 9 ps of flat timing of the routed block, in every mode at SS and
+FF. The full-mode run with the reduced mode's models, and a run with the setup model used for
+hold, must fail.
+
 
 Model checking
 ==============

@@ -156,6 +156,8 @@ in `signoff/pending` under a key without a colon.
   simulation bounds each pulse by the steady one rather than by the 1.0 ns figure. Icarus
   takes the SDF's unconditional arcs and late values only and models no metastability.
 - DRC is judged on the windows that the sign-off command samples, not on the whole die.
+- The outline script's warning for an outline that no longer fits shares the message ID FLW 904
+  with the keep-out message of the floorplan script.
 
 ## Tools
 
