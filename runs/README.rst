@@ -79,3 +79,12 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck)
      - 7,564 standard cells
+   * - `signoff-4 <signoff-4.rst>`_
+     - 106f9eb
+     - release run of release 1.0 on the layout of signoff-3, SIGNOFF PASS with ``--release``
+     - +32.2 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 7,564 standard cells

@@ -28,16 +28,25 @@ other traffic at 423 beats per 1,000 core cycles against the required 500, and t
 bank mapping was changed so that consecutive slots start two banks apart (design review row
 15). The outline stays fixed.
 
+## Release 1.0
+
+Release 1.0 is commit 106f9eb. In run signoff-4 (`runs/signoff-4.rst`) the sign-off command
+with `--release` ended `SIGNOFF PASS` (29 checks, nothing open), `make handoff` built every
+hand-off view equal to the committed ones, and every own check passed. The layout it judged
+was built from an empty build folder in a fresh clone (run signoff-3), by flow inputs that
+are the same at 106f9eb; it was not built a second time from a fresh clone of 106f9eb itself.
+
 ## Targets and results
 
-The figures come from run signoff-3, recorded in `runs/signoff-3.rst`: the layout rebuilt from
-an empty build folder in a fresh clone, by the flow of commit 03be164 with its ECO stage, and
-judged at commit 0fccf25 by the sign-off command in the modes full, reduced and shift at SS,
-TT and FF, and by the project's own checks.
+The figures come from run signoff-4, the release run, whose 185 figures equal those of run
+signoff-3 (`runs/signoff-3.rst`) but the RTL simulation's run time: the layout rebuilt from an
+empty build folder by the flow of commit 03be164 with its ECO stage, judged at commit 106f9eb
+by the sign-off command in the modes full, reduced and shift at SS, TT and FF, and by the
+project's own checks.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS in full, reduced and shift at SS, TT and FF | SIGNOFF PASS, 28 checks passed | `signoff` |
+| sign-off | SIGNOFF PASS in full, reduced and shift at SS, TT and FF | SIGNOFF PASS with the release bars, 29 checks passed | `signoff` |
 | core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF (full and reduced); +1,808 ps in shift | slack |
 | hold | no negative slack | +17.9 ps at SS, +10.8 at TT, +4.7 at FF, every mode | slack |
 | skew within each domain | 80 ps | core_clk 39.0 ps, pcie_clk 28.6 ps, usb_clk 33.2 ps, ring_clk 5.8 ps (SS) | clock report |
@@ -66,7 +75,8 @@ link-state protocol, the reference model, the RTL of every unit (frozen, with on
 failing test), the testbench with nine runs, coverage and mutants, the constraints of the
 three modes, the flow from RTL to GDS with its post-route ECO stage, and the hand-off views.
 The layout of run signoff-3, rebuilt from an empty build folder, passes the whole sign-off run
-in every mode and corner (`SIGNOFF PASS`) and every own check, and `signoff/pending` is empty.
+in every mode and corner with the release bars (`SIGNOFF PASS`, run signoff-4) and every own
+check, and `signoff/pending` is empty.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
 and the macros have typical timing views only. The ECO stage routes the whole design again
