@@ -91,7 +91,8 @@ The test command, which CI runs, is
 It runs the sign-off command on the sources, bench, coverage and mutants, the flow through
 placement, the early sign-off run on the placed database, the floorplan, crossing bounds and
 power grid checks and the clock mux check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit c4cd0c4 it took 18 minutes and ended with `ci: 7 passed, 0 failed`.
+fresh clone of commit b12db05, with an empty `HOME`, it took 20 minutes and ended with
+`ci: 7 passed, 0 failed`.
 
 | target | what it does |
 |---|---|
