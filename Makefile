@@ -147,6 +147,7 @@ signoff:
 	tclsh tests/crossing_bounds.tcl $(SIGNOFF_RESULTS)/1_2_yosys.v || status=1; \
 	openroad -no_splash -no_init -exit -python tests/grid_check.py $(SIGNOFF_RESULTS)/6_final.odb signoff/tpa_top.power.toml || status=1; \
 	bash tests/clock_mux.sh || status=1; \
+	bash tests/capacity_offsets.sh build/signoff/bench/obj/bench || status=1; \
 	tclsh tests/liberty_check.tcl -lib $(HANDOFF)/lib -results $(SIGNOFF_RESULTS) || status=1; \
 	openroad -no_splash -no_init -threads 2 -exit -python tests/path_report.py build/signoff $(SIGNOFF_RESULTS) \
 	  > build/path_report.rst || status=1; \

@@ -161,4 +161,5 @@ so it is covered by a later run of the flow and not by the testbench.
      - Line k of slot s lives in bank (k + 2s) mod 4, so a stream of one- and two-line
        packets never uses one bank twice in a row. This RTL change was made after the
        freeze, on the failing capacity test.
-     - capacity run, mix A after mix B at 500 beats per 1,000 core cycles or more
+     - capacity run, mix A after mix B and from full buffers at 500 beats per 1,000 core
+       cycles or more, and the offset sweep ``tests/capacity_offsets.sh``

@@ -973,8 +973,9 @@ at least one access in two cycles.
 
 So each side of each buffer moves at least one line per two cycles, 68 Gbps of lines,
 above the 64 Gbps of the PCIe port in full mode and the 40 Gbps of the USB4 port. A bank
-conflict delays one side by a cycle and so moves the two streams apart, and we expect
-conflicts to be occasional and the line rate to be close to one per cycle.
+conflict delays one side by a cycle. How often the writer and the reader meet, and what it
+costs, depends on the offset between them, which *Offsets of mix A* works out for the
+tightest mix.
 
 Capacity figures
 ----------------
@@ -1023,17 +1024,113 @@ ceiling is 17.5 / 19, or 921 beats per 1,000 cycles.
 
 Mix A keeps only 10% over the requirement, so the capacity run is the evidence for it.
 
+Offsets of mix A
+----------------
+
+With both links at the core clock, the descriptor macro gives the writer and the reader of
+a buffer one packet each per two cycles, so once the two streams have settled the number of
+packets between them no longer changes. Where it settles, anywhere from 0 to 64 slots,
+depends on the traffic before. Every packet of mix A takes one
+slot, so packet ``i`` of the stream lies in slot ``i + c`` for a constant ``c``, and its
+first line lies in bank 0 or 2 by the parity of that slot. The bank pattern therefore
+repeats every two groups (ten packets), and an offset acts through its parity and the
+reader's place in the two groups. The reference model lists every offset from 0 to 64 with
+each of the ten places (``tpa_model.py --offsets``). At an odd offset the writer's slot
+starts two banks away from the reader's, and a two-line TLP or a DLLP never shares a bank
+with the packet read at the same point of the schedule. At an even offset they share a bank
+on every packet. Only even offsets can meet.
+
+Whether an even offset meets, and how often, depends on the cycle at which the writer
+starts a packet against the reader. Each side moves 18 lines in the 20 cycles that the
+descriptor macro gives two groups, so each has two spare cycles, and with the priority
+alternating each side loses half of the meetings. While the buffer is neither empty nor
+full, both sides run without idling, the push queue holds three or four descriptors, and a
+meeting only moves the two streams. They settle with no meeting or with two a group, and
+each side then spends its spare cycles on the meetings that it loses, so the figure stays
+at 550.
+
+At the two ends of the range one side follows the other. At the empty end the reader waits
+for each descriptor push. The transmit direction never settles there, and the receive
+direction there bypasses the descriptor ring and is limited by the USB4 input at 611. At
+the full end the writer waits for the slots that the reader frees, and since the free
+count passes through registers before the parser admits a packet, it settles 4 or 5 slots
+behind the reader, with 60 or 59 packets stored. Both sides then idle for their two spare
+cycles at the other's pace, so a cycle lost to a meeting comes on top of them. At 59 slots,
+an odd offset, they never meet. At 60 slots they meet once a group, because the writer's
+DLLP and the reader's DLLP fall four packets apart and move the two line streams into step
+once a group, and each meeting moves them out of step again. The model marks both ends in
+its list, with the 4 or 5 free slots of the full end taken from RTL simulation.
+
+The capacity sweep (``tests/capacity_offsets.sh``) measures every hold of 0 to 70 packets
+in both directions, each with the readers released from 10 cycles before to 10 cycles after
+the writers and with mix A starting at either slot parity, 1,562 histories. A copy of the
+testbench that also counts the conflicts of each buffer manager's arbiter was run outside
+sign-off over the same holds with releases from 20 cycles before to 20 cycles after and
+four starting slots, 11,644 histories, for the meetings in the table. Every history settles
+in one of the following states. The packets held are those taken at the input and not yet
+started at the output, at the end of each group, so they include the crossing FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Offset
+     - Packets held
+     - Meetings per group
+     - Cycles per two groups
+     - Beats per 1,000 cycles
+   * - transmit
+     - free, or full at 59 slots
+     - 20 to 73
+     - 0 or 2
+     - 20
+     - 550
+   * - transmit
+     - full at 60 slots
+     - 73 to 74
+     - 1
+     - 21
+     - 524
+   * - receive
+     - ring bypassed
+     - 10 to 12
+     - 0
+     - 18, limited by USB4 beats
+     - 611
+   * - receive
+     - free or every credit spent
+     - 12 to 62
+     - 2
+     - 20
+     - 550
+
+The worst case is the full transmit buffer at 60 slots, which 1,667 of the 11,644 histories
+reach, as does mix A after mix B in the capacity run. Over two groups each side moves 18
+lines, idles 2 cycles and loses 1 cycle to a meeting, so two groups take 21 cycles for 11
+payload beats, which is 524 beats per 1,000 cycles, 4.8% over the requirement. A trace of
+the transmit buffer manager's requests, taken outside sign-off, showed these cycles in
+both full states. The same buffer at
+59 slots runs at 550. No history fell
+below 524 in the transmit direction or 550 in the receive direction. The sweep covers the
+offsets, the release cycles and the starting slot, but not every state of the arbiters'
+priority toggles, so the floor rests on these measurements and on the argument above
+rather than on a proof over all states.
+
 DLLPs alone
 -----------
 
-A burst of DLLPs alone runs at half the figure. Each DLLP takes one slot, one descriptor
-and one line for only two DWs of payload. Its descriptor write and read take two cycles
-of the single-port descriptor macro, so a buffer moves one DLLP per two core cycles, which
-is 250 payload beats per 1,000 cycles, or 34 Gbps. The PCIe port in full mode can offer
-two DLLPs per beat at 500 MHz, 1,000 million DLLPs a second, and we take 531 million, so
-such a burst is held back with ``pcie_in_ready``. Both buffers behave the same, so the
-receive direction has the same limit. A burst of 64 DLLPs fills every slot, since each
-takes a whole slot.
+DLLPs alone are left out of the floor, because the single-port descriptor macro holds them
+to 250 beats per 1,000 cycles whatever the banks do. Each DLLP takes one slot, one
+descriptor and one line for only two DWs of payload. Its descriptor write and read take two
+cycles of the descriptor macro, so a buffer moves one DLLP per two core cycles, which is
+250 payload beats per 1,000 cycles, or 34 Gbps. The PCIe port in full mode can offer two
+DLLPs per beat at 500 MHz, 1,000 million DLLPs a second, and we take 531 million, so such a
+burst is held back with ``pcie_in_ready``. Both buffers behave the same, so the receive
+direction has the same limit. A burst of 64 DLLPs fills every slot, since each takes a
+whole slot. In sustained traffic the link layer sends DLLPs between TLPs, at rates like
+that of mix A, so a run of DLLPs alone is a burst and not a sustained load. The floor is
+therefore stated for the two mixes, and the capacity run checks DLLPs alone against their
+own figure of 250.
 
 
 Floorplan and power grid
@@ -1282,18 +1379,30 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
        prints ``FIGURE cycles``.
    * - capacity
      - Both link clocks at the core frequency, mix A, mix B and a DLLP burst in both
-       directions. It prints ``FIGURE tx_beats_per_1000_cycles`` and
-       ``FIGURE rx_beats_per_1000_cycles`` as the lower of the two mixes, and fails below
-       500. Each mix is measured once the buffers have filled, over whole packet groups in
-       a window of 30,000 core cycles, and rounded to the nearest beat, so the figure does
+       directions. Each mix is measured once the buffers have filled, over whole packet
+       groups in a window of 30,000 core cycles, and rounded to the nearest beat, so the figure does
        not depend on where the window starts. It also prints the DLLP-burst figure and
        checks it against the 250 derived above, within 5%. At the end it holds back the
        far end's grants and checks the example of the interface document's *PCIe input*:
        ``pcie_in_ready`` must stay high while TLPs of 16, 8, 4, 2 and 1 slots, each
        followed by eight IDL beats, fill the last 31 free slots. Mix B follows mix A with
-       no drain between them. Last, mix A is measured again after 4,000 cycles of mix B
-       and printed as ``FIGURE tx_beats_per_1000_cycles_after_traffic`` and
-       ``FIGURE rx_beats_per_1000_cycles_after_traffic``, which must also reach 500.
+       no drain between them. Mix A is then measured after 4,000 cycles of mix B and
+       printed as ``FIGURE tx_beats_per_1000_cycles_after_traffic`` and
+       ``FIGURE rx_beats_per_1000_cycles_after_traffic``. Last, mix A is measured from the
+       worst offset of *Offsets of mix A*. The far end's grants and ``pcie_out_ready`` are
+       held back while the transmit buffer fills and the receive path takes 64 packets
+       (plusargs ``transmit_hold`` and ``receive_hold``), then released, and the figure is
+       taken over whole groups in a window of 6,000 cycles after 2,000 cycles of settling.
+       It is printed as
+       ``FIGURE tx_beats_per_1000_cycles_worst_offset`` and
+       ``FIGURE rx_beats_per_1000_cycles_worst_offset``. The floor holds in every history,
+       so ``FIGURE tx_beats_per_1000_cycles`` and ``FIGURE rx_beats_per_1000_cycles`` are
+       the lowest of mix A, mix B, mix A after mix B and mix A from the worst offset, and
+       the run fails when either is below 500. Outside sign-off,
+       ``tests/capacity_offsets.sh`` repeats the last measurement alone (plusarg
+       ``offset_only``) for the 1,562 histories of *Offsets of mix A*, set by the plusargs
+       ``transmit_hold``, ``receive_hold``, ``release_delay`` and ``pad_slots``, and fails
+       when a history is below 500 or below the capacity run's figure.
    * - reduced
      - The workload at the reduced-mode clocks, with the grant latency checked against
        the reduced-mode budget.
@@ -1402,6 +1511,16 @@ Measured capacity
      - 611
      - 500
      - 550
+   * - mix A from full buffers
+     - transmit
+     - 550
+     - 500
+     - 524
+   * - mix A from full buffers
+     - receive
+     - 611
+     - 500
+     - 550
    * - mix B
      - transmit
      - 921
@@ -1423,9 +1542,10 @@ Measured capacity
      - none
      - 250
 
-After other traffic the writer and the reader of mix A can still settle two slots apart,
-where they meet in a bank on some packets, which gives 524 instead of 550. Mix B loses about
-2.5% against the first bank mapping for the same reason, with the buffer full and the writer
+The capacity run reports the lowest of the mix A and mix B rows for each direction, 524 for
+transmit and 550 for receive, and the sweep of *Offsets of mix A* found no history below
+them. After mix B the transmit buffer is full, so mix A runs at the worst offset there as
+well. Mix B loses about 2.5% against the first bank mapping for the same reason, with the buffer full and the writer
 two slots behind the reader. Short TLPs of three lines, which no requirement covers, now meet
 more often than before and measured 559 to 633, all above 500.
 
@@ -1459,7 +1579,9 @@ inputs run at random phases, and both selects change together at random times, e
 100 to 300 ns, over 800 times each way at each corner. Each pulse at the mux output and at the
 leaf must be no shorter than half the faster input's period, less the distortion that the
 steady clock itself shows at that point, because the tree's rise and fall delays differ. The
-delays must agree with the timer's within 2 ps. The two broken muxes, applied to the same
+delays must agree with the timer's within 2 ps. The report also gives the timer's rise and
+fall arrival of the steady full-rate clock at every stage from the port to the leaf, so the
+distortion in the bound can be traced to its cells. The two broken muxes, applied to the same
 database, must fail it.
 
 The hand-off Liberty models are checked in a wrapper that holds the block as one instance of

@@ -146,6 +146,55 @@ def lines_of(length):
     return (length + 3) // 4
 
 
+# Offsets of mix A between writer and reader
+
+MIX_A_GROUP = (2, 2, 2, 2, 1)
+
+
+def banks_of(slot, lines):
+    return {line_location(slot, line)[0] for line in range(lines)}
+
+
+# Slots left free while the writer of a full buffer waits for each freed slot. The free count
+# passes through registers before the parser admits a packet, and RTL simulation shows 4 or 5.
+FULL_END_FREE_SLOTS = (4, 5)
+
+
+def offset_timing(offset):
+    """At the empty end the reader waits for each descriptor push, and at the full end the writer
+    waits for each freed slot, so the cycle of one side follows the other. In between both run
+    free."""
+    if offset == 0:
+        return "reader follows writer"
+    if SLOTS - offset in FULL_END_FREE_SLOTS:
+        return "writer follows reader"
+    return "free"
+
+
+def settle_offsets():
+    """Every offset of 0 to 64 slots between the writer and the reader of mix A and every phase of
+    the reader in two groups (both slot parities), with the packets out of ten whose writes share
+    a bank with the read of the packet that the reader takes at the same point of the descriptor
+    schedule."""
+    rows = []
+    for offset in range(SLOTS + 1):
+        for phase in range(2 * len(MIX_A_GROUP)):
+            shared = 0
+            for step in range(2 * len(MIX_A_GROUP)):
+                written = phase + step + offset
+                read = phase + step
+                write_banks = banks_of(written % SLOTS, MIX_A_GROUP[written % len(MIX_A_GROUP)])
+                read_banks = banks_of(read % SLOTS, MIX_A_GROUP[read % len(MIX_A_GROUP)])
+                shared += bool(write_banks & read_banks)
+            rows.append((offset, phase, shared, offset_timing(offset)))
+    return rows
+
+
+def mix_a_figure(cycles_per_two_groups):
+    """Payload beats per 1000 cycles of mix A, 11 beats in two groups."""
+    return 1000 * 2 * (4 * MIN_TLP_DWS + DLLP_DWS) / 4 / cycles_per_two_groups
+
+
 # Ingress parser
 
 class IngressParser:
@@ -847,6 +896,16 @@ def self_test(seed):
     test.expect(loss_window([3, 3], PCIE_OUTPUT_LOSS_BEATS, ahead=PCIE_OUTPUT_LOSS_BEATS + 1) == 0,
                 "a long cut packet keeps every waiting packet")
 
+    # Mix A offsets: even offsets share a bank on every packet, odd ones on none
+    rows = settle_offsets()
+    test.expect(len(rows) == (SLOTS + 1) * 10, "every offset and group phase of mix A")
+    test.expect(all(shared == (10 if offset % 2 == 0 else 0) for offset, _, shared, _ in rows),
+                "mix A shares banks exactly at even offsets")
+    test.expect({offset for offset, _, shared, timing in rows if timing != "free" and shared} == {0, SLOTS - 4},
+                "the empty end and the full end at 60 slots share banks, the full end at 59 does not")
+    test.expect(mix_a_figure(20) == 550 and round(mix_a_figure(21)) == 524,
+                "mix A at 10 and 10.5 cycles a group")
+
     # Capacity of DLLPs alone, from the specification's derivation
     test.expect(DLLP_BEATS_PER_1000_CYCLES == 250, "DLLPs alone move 250 payload beats per 1000 cycles")
 
@@ -859,7 +918,12 @@ def main():
     parser.add_argument("--self-test", action="store_true", help="check the model against its own rules")
     parser.add_argument("--write-vectors", metavar="FILE", help="write the testbench's directed vectors")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--offsets", action="store_true", help="list the offsets of mix A and their shared banks")
     args = parser.parse_args()
+    if args.offsets:
+        for offset, phase, shared, timing in settle_offsets():
+            print(f"offset {offset:2d} phase {phase}: shares banks on {shared} of 10 packets, {timing}")
+        return 0
     if args.write_vectors:
         write_vectors(args.write_vectors, args.seed)
     if args.self_test or not args.write_vectors:

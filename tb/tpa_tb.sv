@@ -520,6 +520,11 @@ module tpa_tb;
   real latency_limit = 0.0;
   int latency_samples = 0;
 
+  // Packets held back before mix A. A full buffer ties the writer to the slots that the reader
+  // frees, which is the offset that meets most often in the banks.
+  localparam int CAPACITY_TRANSMIT_WORST_HOLD = SLOTS;
+  localparam int CAPACITY_RECEIVE_WORST_HOLD = SLOTS;
+
   // Capacity window, from the end of one packet group to the end of a later one
   bit capacity_counting = 1'b0;
   int capacity_group = 1;
@@ -529,6 +534,8 @@ module tpa_tb;
   longint capacity_transmit_last[2];
   longint capacity_receive_first[2];
   longint capacity_receive_last[2];
+  int capacity_transmit_held[2];
+  int capacity_receive_held[2];
 
   // Activity
   realtime last_output_time = 0.0;
@@ -537,11 +544,18 @@ module tpa_tb;
     core_cycles++;
   end
 
-  // Stamp cycle and payload count at the end of every packet that closes a group of the mix
-  function automatic void capacity_stamp(input pcie_packet packet, input longint dws, inout longint first[2],
-                                         inout longint last[2]);
+  // Stamp cycle and payload count at the end of every packet that closes a group of the mix, and
+  // keep the range of packets held between the input and the output at those ends
+  function automatic void capacity_stamp(input pcie_packet packet, input longint dws, input int held,
+                                         inout longint first[2], inout longint last[2], inout int held_range[2]);
     if (!capacity_counting || packet.index % capacity_group != capacity_group - 1) begin
       return;
+    end
+    if (first[0] < 0 || held < held_range[0]) begin
+      held_range[0] = held;
+    end
+    if (first[0] < 0 || held > held_range[1]) begin
+      held_range[1] = held;
     end
     if (first[0] < 0) begin
       first[0] = core_cycles;
@@ -808,7 +822,8 @@ module tpa_tb;
         end
         latency_pair();
       end
-      capacity_stamp(pcie_current, capacity_receive_dws, capacity_receive_first, capacity_receive_last);
+      capacity_stamp(pcie_current, capacity_receive_dws, receive_expected.size(), capacity_receive_first,
+                     capacity_receive_last, capacity_receive_held);
       receive_delivered_packets++;
       pcie_current = null;
     end
@@ -1271,7 +1286,8 @@ module tpa_tb;
       if (!tunnel_link_state) begin
         tunnel_offset += tunnel_length;
         if (tunnel_last) begin
-          capacity_stamp(tunnel_packet, capacity_transmit_dws, capacity_transmit_first, capacity_transmit_last);
+          capacity_stamp(tunnel_packet, capacity_transmit_dws, transmit_expected.size(), capacity_transmit_first,
+                         capacity_transmit_last, capacity_transmit_held);
           transmit_delivered_packets++;
           tunnel_packet = null;
         end
@@ -2281,10 +2297,11 @@ module tpa_tb;
   endtask
 
   // Payload beats per 1000 cycles between the first and the last group end, rounded
-  function automatic longint capacity_figure(input longint first[2], input longint last[2], input string what);
+  function automatic longint capacity_figure(input longint first[2], input longint last[2], input int minimum_cycles,
+                                            input string what);
     longint cycles;
     cycles = last[0] - first[0];
-    if (first[0] < 0 || cycles < 20000) begin
+    if (first[0] < 0 || cycles < minimum_cycles) begin
       fail($sformatf("capacity %s: only %0d cycles of whole packet groups measured", what, cycles));
       return 0;
     end
@@ -2297,24 +2314,81 @@ module tpa_tb;
 
   // The buffers fill within the first few thousand cycles, and the figure is then taken over whole
   // packet groups, so it does not depend on where the window starts.
-  task automatic measure_capacity(input int mix, output longint transmit_figure, output longint receive_figure);
+  task automatic measure_capacity(input int mix, input int settle_cycles, input int window_cycles,
+                                  output longint transmit_figure, output longint receive_figure);
     transmit_mix = mix;
     receive_mix = mix;
     capacity_group = mix == MIX_SMALL ? 5 : 1;
     transmit_traffic = 1'b1;
     receive_traffic = 1'b1;
-    repeat (4000) @(posedge core_clk);
+    repeat (settle_cycles) @(posedge core_clk);
     capacity_transmit_first = '{-1, 0};
     capacity_receive_first = '{-1, 0};
     capacity_counting = 1'b1;
-    repeat (30000) @(posedge core_clk);
+    repeat (window_cycles) @(posedge core_clk);
     capacity_counting = 1'b0;
-    transmit_figure = capacity_figure(capacity_transmit_first, capacity_transmit_last, "transmit");
-    receive_figure = capacity_figure(capacity_receive_first, capacity_receive_last, "receive");
-    $display("capacity mix %0d: transmit %0.2f, receive %0.2f beats per 1000 cycles over %0d and %0d cycles", mix,
-             capacity_exact(capacity_transmit_first, capacity_transmit_last),
-             capacity_exact(capacity_receive_first, capacity_receive_last),
-             capacity_transmit_last[0] - capacity_transmit_first[0], capacity_receive_last[0] - capacity_receive_first[0]);
+    transmit_figure = capacity_figure(capacity_transmit_first, capacity_transmit_last, window_cycles * 2 / 3, "transmit");
+    receive_figure = capacity_figure(capacity_receive_first, capacity_receive_last, window_cycles * 2 / 3, "receive");
+    $display({$sformatf("capacity mix %0d: transmit %0.2f, receive %0.2f beats per 1000 cycles over %0d and %0d cycles, ",
+                        mix, capacity_exact(capacity_transmit_first, capacity_transmit_last),
+                        capacity_exact(capacity_receive_first, capacity_receive_last),
+                        capacity_transmit_last[0] - capacity_transmit_first[0],
+                        capacity_receive_last[0] - capacity_receive_first[0]),
+              $sformatf("%0d to %0d and %0d to %0d packets held", capacity_transmit_held[0], capacity_transmit_held[1],
+                        capacity_receive_held[0], capacity_receive_held[1])});
+  endtask
+
+  // Mix A from a chosen offset between writer and reader. The far end's grants and pcie_out_ready
+  // are held back while the transmit buffer takes transmit_hold packets beyond the 64 that the
+  // power-on credits let through, and the receive path takes receive_hold packets. With both links
+  // at the core clock the writer and the reader then move at the same rate, so the offset settles
+  // where the hold and the release leave it.
+  // The readers are released release_delay cycles after the writers restart, or before them when
+  // it is negative, which sets the cycle at which the two streams meet. DLLPs of pad_slots move
+  // the slot at which mix A starts.
+  task automatic measure_offset(input int transmit_hold, input int receive_hold, input int release_delay,
+                                output longint transmit_figure, output longint receive_figure);
+    realtime start;
+    int pad_slots;
+    pad_slots = 0;
+    void'($value$plusargs("pad_slots=%d", pad_slots));
+    for (int i = 0; i < pad_slots; i++) begin
+      queue_transmit_packet(new_dllp(), 0);
+      queue_receive_packet(new_dllp(), 0, -1, 32'h0);
+    end
+    drain("before the offset hold");
+    far_return_allowance = 0;
+    pcie_out_ready_mode = READY_HELD;
+    for (int i = 0; i < SLOTS + transmit_hold; i++) begin
+      queue_transmit_packet(new_packet(MIX_SMALL, transmit_generated), 0);
+      transmit_generated++;
+    end
+    receive_mix = MIX_SMALL;
+    receive_budget = receive_hold;
+    receive_traffic = receive_hold > 0;
+    start = $realtime;
+    while (transmit_words.size() != 0 || transmit_expected.size() + transmit_queued.size() != transmit_hold ||
+           receive_budget != 0 || receive_beat_data.size() != 0) begin
+      if ($realtime - start > 5000.0) begin
+        fatal($sformatf("offset hold of %0d and %0d packets not reached: %0d transmit packets due, %0d receive beats left",
+                        transmit_hold, receive_hold, transmit_expected.size() + transmit_queued.size(),
+                        receive_beat_data.size()));
+      end
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    receive_budget = -1;
+    if (release_delay < 0) begin
+      far_return_allowance = -1;
+      pcie_out_ready_mode = READY_ALWAYS;
+      repeat (-release_delay) @(posedge core_clk);
+    end
+    transmit_traffic = 1'b1;
+    receive_traffic = 1'b1;
+    repeat (release_delay) @(posedge core_clk);
+    far_return_allowance = -1;
+    pcie_out_ready_mode = READY_ALWAYS;
+    measure_capacity(MIX_SMALL, 2000, 6000, transmit_figure, receive_figure);
   endtask
 
   // A beat that starts no packet never waits for slots. With the far end's grants held back, TLPs
@@ -2363,6 +2437,27 @@ module tpa_tb;
     drain("parser acceptance next to a full buffer");
   endtask
 
+  // Plusargs choose another offset for a sweep outside sign-off
+  task automatic measure_worst_offset(output longint transmit_figure, output longint receive_figure);
+    int transmit_hold;
+    int receive_hold;
+    int release_delay;
+    transmit_hold = CAPACITY_TRANSMIT_WORST_HOLD;
+    receive_hold = CAPACITY_RECEIVE_WORST_HOLD;
+    release_delay = 0;
+    void'($value$plusargs("transmit_hold=%d", transmit_hold));
+    void'($value$plusargs("receive_hold=%d", receive_hold));
+    void'($value$plusargs("release_delay=%d", release_delay));
+    measure_offset(transmit_hold, receive_hold, release_delay, transmit_figure, receive_figure);
+    drain("mix A from the worst offset");
+    $display("FIGURE tx_beats_per_1000_cycles_worst_offset %0d", transmit_figure);
+    $display("FIGURE rx_beats_per_1000_cycles_worst_offset %0d", receive_figure);
+    if (transmit_figure < 500 || receive_figure < 500) begin
+      fail($sformatf("mix A from holds of %0d and %0d packets, readers released %0d cycles after the writers: %0d and %0d",
+                     transmit_hold, receive_hold, release_delay, transmit_figure, receive_figure));
+    end
+  endtask
+
   // Mix A (MIX_SMALL): 5-DW read requests with one Ack DLLP after every four, packed with no idle.
   // Mix B (MIX_FULL): 70-DW TLPs, STP, 4-DW header, 64 DWs of payload and LCRC.
   // DLLPs alone (MIX_DLLP): two DLLPs in every PCIe beat and one in every tunnel beat.
@@ -2378,8 +2473,10 @@ module tpa_tb;
     longint receive_figure;
     longint transmit_after;
     longint receive_after;
-    longint transmit_window;
-    longint receive_window;
+    longint transmit_offset;
+    longint receive_offset;
+    longint transmit_histories[3];
+    longint receive_histories[3];
     // usb_clk runs as fast as the core here, so usb_in_ready may fall
     check_usb_in_ready = 1'b0;
     transmit_gap_percent = 0;
@@ -2389,8 +2486,13 @@ module tpa_tb;
     usb_out_ready_mode = READY_ALWAYS;
     far_return_delay_min = 0;
     far_return_delay_span = 0;
-    measure_capacity(MIX_SMALL, transmit_small, receive_small);
-    measure_capacity(MIX_FULL, transmit_full, receive_full);
+    if ($test$plusargs("offset_only")) begin
+      measure_worst_offset(transmit_offset, receive_offset);
+      check_clean_counters("capacity");
+      return;
+    end
+    measure_capacity(MIX_SMALL, 4000, 30000, transmit_small, receive_small);
+    measure_capacity(MIX_FULL, 4000, 30000, transmit_full, receive_full);
 
     // DLLPs arrive faster than the descriptor macros take them, so both inputs back up to their
     // ports with beats held in the port skid buffers. Runs of DLLPs between short TLPs start with
@@ -2402,18 +2504,10 @@ module tpa_tb;
     transmit_traffic = 1'b1;
     receive_traffic = 1'b1;
     repeat (8000) @(posedge core_clk);
-    measure_capacity(MIX_DLLP, transmit_dllp, receive_dllp);
+    measure_capacity(MIX_DLLP, 4000, 30000, transmit_dllp, receive_dllp);
     drain("capacity");
-    transmit_figure = transmit_small < transmit_full ? transmit_small : transmit_full;
-    receive_figure = receive_small < receive_full ? receive_small : receive_full;
-    $display("FIGURE tx_beats_per_1000_cycles %0d", transmit_figure);
-    $display("FIGURE rx_beats_per_1000_cycles %0d", receive_figure);
     $display("FIGURE tx_dllp_beats_per_1000_cycles %0d", transmit_dllp);
     $display("FIGURE rx_dllp_beats_per_1000_cycles %0d", receive_dllp);
-    if (transmit_figure < 500 || receive_figure < 500) begin
-      fail($sformatf("capacity below 500 beats per 1000 cycles: transmit %0d, receive %0d", transmit_figure,
-                     receive_figure));
-    end
     if (20 * (transmit_dllp - DLLP_BEATS_PER_1000_CYCLES) > DLLP_BEATS_PER_1000_CYCLES ||
         20 * (DLLP_BEATS_PER_1000_CYCLES - transmit_dllp) > DLLP_BEATS_PER_1000_CYCLES ||
         20 * (receive_dllp - DLLP_BEATS_PER_1000_CYCLES) > DLLP_BEATS_PER_1000_CYCLES ||
@@ -2431,16 +2525,34 @@ module tpa_tb;
     transmit_traffic = 1'b1;
     receive_traffic = 1'b1;
     repeat (4000) @(posedge core_clk);
-    measure_capacity(MIX_SMALL, transmit_after, receive_after);
-    transmit_window = capacity_transmit_last[0] - capacity_transmit_first[0];
-    receive_window = capacity_receive_last[0] - capacity_receive_first[0];
+    measure_capacity(MIX_SMALL, 4000, 30000, transmit_after, receive_after);
     drain("mix A after mix B");
     $display("FIGURE tx_beats_per_1000_cycles_after_traffic %0d", transmit_after);
     $display("FIGURE rx_beats_per_1000_cycles_after_traffic %0d", receive_after);
-    if (transmit_after < 500 || receive_after < 500) begin
-      fail({$sformatf("capacity of mix A after mix B below 500 beats per 1000 cycles: transmit %0d over %0d cycles, ",
-                      transmit_after, transmit_window),
-            $sformatf("receive %0d over %0d cycles", receive_after, receive_window)});
+
+    // Mix A from the offset that meets most often in the banks
+    measure_worst_offset(transmit_offset, receive_offset);
+
+    // The floor holds in every history, so the figure is the lowest of them
+    transmit_histories = '{transmit_full, transmit_after, transmit_offset};
+    receive_histories = '{receive_full, receive_after, receive_offset};
+    transmit_figure = transmit_small;
+    receive_figure = receive_small;
+    foreach (transmit_histories[i]) begin
+      if (transmit_histories[i] < transmit_figure) begin
+        transmit_figure = transmit_histories[i];
+      end
+      if (receive_histories[i] < receive_figure) begin
+        receive_figure = receive_histories[i];
+      end
+    end
+    $display("FIGURE tx_beats_per_1000_cycles %0d", transmit_figure);
+    $display("FIGURE rx_beats_per_1000_cycles %0d", receive_figure);
+    if (transmit_figure < 500 || receive_figure < 500) begin
+      fail({$sformatf("capacity below 500 beats per 1000 cycles: transmit %0d, %0d, %0d and %0d, ", transmit_small,
+                      transmit_full, transmit_after, transmit_offset),
+            $sformatf("receive %0d, %0d, %0d and %0d (mix A, mix B, mix A after mix B, mix A from the worst offset)",
+                      receive_small, receive_full, receive_after, receive_offset)});
     end
     check_clean_counters("capacity");
   endtask
