@@ -171,6 +171,10 @@ awk -v out="$out" -v parasitics="$parasitics_note" -v seeds="$seeds" -v cases="$
     value[run, "interconnects"] = $9; value[run, "inputs"] = $11
   }
   /^MUX_DELAY / { value[run, $2, $3, $4, $5, "timer"] = $6 }
+  /^MUX_STAGE / {
+    value[run, $2, "stages"] = $3; value[run, $2, $3, "pin"] = $4; value[run, $2, $3, "cell"] = $5
+    value[run, $2, $3, "rise"] = $6; value[run, $2, $3, "fall"] = $7
+  }
   /^MUX_LEAF / { value[run, $2, "gate"] = $3; value[run, $2, "leaf"] = $4; value[run, $2, "depth"] = $6 }
   /Created a vpiInterModPath/ { created[run, FILENAME]++ }
   /SDF ERROR|SDF WARNING|^ERROR:|^Error:/ { sdf_problems[run]++ }
@@ -278,6 +282,28 @@ awk -v out="$out" -v parasitics="$parasitics_note" -v seeds="$seeds" -v cases="$
             print line " " result
           }
         }
+      }
+    }
+
+    printf "\nThe steady full-rate clock by stage, from the selected port to the leaf'"'"'s clock pin: the\n"
+    printf "timer'"'"'s arrival in ns of the rising and the falling edge at each cell output, and what each\n"
+    printf "stage, its input wire included, adds to the fall less the rise in ps. A positive sum shortens\n"
+    printf "the low phase and a negative one the high phase.\n"
+    printf "%-9s %-58s %-22s %-7s %-7s %-6s %-7s %-7s %s\n", "clock", "pin", "cell", "SS rise", "SS fall", "added", "FF rise", "FF fall", "added"
+    for (c = 1; c <= 2; c++) {
+      clock = (c == 1) ? "pcie_clk" : "usb_clk"
+      count = number("slow" SUBSEP clock SUBSEP "stages")
+      if (count < 2 || count != number("fast" SUBSEP clock SUBSEP "stages")) missing = missing " STAGES/" clock
+      for (i = 1; i <= count; i++) {
+        line = sprintf("%-9s %-58s %-22s", clock, value["slow", clock, i, "pin"], value["slow", clock, i, "cell"])
+        for (k = 1; k <= 2; k++) {
+          run = run_name(k)
+          if (value[run, clock, i, "pin"] != value["slow", clock, i, "pin"]) missing = missing " STAGE/" clock "/" i
+          rise = value[run, clock, i, "rise"]; fall = value[run, clock, i, "fall"]
+          added = (i == 1) ? 1000 * (fall - rise) : 1000 * ((fall - rise) - (value[run, clock, i - 1, "fall"] - value[run, clock, i - 1, "rise"]))
+          line = line sprintf(" %-7.4f %-7.4f %-6.1f", rise, fall, added)
+        }
+        print line
       }
     }
 

@@ -369,6 +369,42 @@ foreach {clock root leaf best} $watch {
         puts [format "MUX_DELAY %s %s %s %s %.4f" $clock $point $select $edge [expr {($arrival - $start) / 1000.0}]]
       }
     }
+
+    # Rise and fall arrival at each stage of the steady full-rate clock, from the port to the
+    # leaf's clock pin, to show where the duty distortion comes from
+    if {$select eq "full"} {
+      set stages {}
+      set pin [sta_pin $leaf]
+      while {[llength $stages] < 40} {
+        lappend stages $pin
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {![llength $driver]} {
+          break
+        }
+        lappend stages $driver
+        set pin ""
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+          set arrival [get_property $candidate arrival_max_rise]
+          if {[string is double -strict $arrival] && $arrival >= 2000 && $arrival <= 4000} {
+            set pin $candidate
+          }
+        }
+        if {$pin eq ""} {
+          give_up "$clock: no clocked input on [get_full_name $driver]"
+        }
+      }
+      set index 0
+      foreach stage [lreverse $stages] {
+        if {[get_property $stage direction] ne "output" && $stage ne [sta_pin $leaf]} {
+          continue
+        }
+        set rise [expr {([get_property $stage arrival_max_rise] - 2000) / 1000.0}]
+        set fall [expr {([get_property $stage arrival_max_fall] - 7000) / 1000.0}]
+        set cell [get_cells -of_objects $stage]
+        puts [format "MUX_STAGE %s %d %s %s %.4f %.4f" $clock [incr index] [flat [get_full_name $stage]] \
+          [get_property $cell ref_name] $rise $fall]
+      }
+    }
     delete_clock probe
   }
   lassign $best depth distance
