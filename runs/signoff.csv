@@ -2,11 +2,13 @@ name,figure,value
 tpa_top,bench_credit_loop_full_ns,3.15
 tpa_top,bench_credit_loop_reduced_ns,2.4
 tpa_top,bench_cycles,90758
-tpa_top,bench_rx_beats_per_1000_cycles,611
+tpa_top,bench_rx_beats_per_1000_cycles,550
 tpa_top,bench_rx_beats_per_1000_cycles_after_traffic,550
+tpa_top,bench_rx_beats_per_1000_cycles_worst_offset,550
 tpa_top,bench_rx_dllp_beats_per_1000_cycles,250
-tpa_top,bench_tx_beats_per_1000_cycles,550
+tpa_top,bench_tx_beats_per_1000_cycles,524
 tpa_top,bench_tx_beats_per_1000_cycles_after_traffic,524
+tpa_top,bench_tx_beats_per_1000_cycles_worst_offset,524
 tpa_top,bench_tx_dllp_beats_per_1000_cycles,250
 tpa_top,cell_area_um2,7564.12
 tpa_top,core_area_um2,36434.9
