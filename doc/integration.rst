@@ -213,9 +213,10 @@ built. The GDS, the netlist and the SPEF are built only.
      - ``lib/tpa_top_MODE_CORNER.lib``, ``lib/tpa_top_MODE_CORNER_min.lib``
      - two timing models for each mode (full, reduced, shift) at SS and FF, written from
        the routed block with its extracted parasitics, the mode's clocks and case analysis,
-       and no driving cell, load or port delay, each in a session with one corner loaded.
-       The first is for setup and the ``_min`` model for hold: their clock-to-output arcs
-       give the late and the early arrival at the output pin with a 10 fF load.
+       each in a session with one corner loaded. Every clock-to-output, setup and hold
+       figure is measured on the flat block under the mode's sign-off constraints, with
+       their derates and clock reconvergence pessimism removal. The first model is for
+       setup and the ``_min`` model for hold.
    * - Netlist
      - ``netlist/tpa_top.v``
      - the final Verilog netlist, scan stitched
@@ -232,16 +233,101 @@ built. The GDS, the netlist and the SPEF are built only.
      - the netlist simulation of both clock muxes at SS and FF, and the skew and insertion
        of every clock in full and reduced at SS, TT and FF
 
-The models carry the block's clock insertion in their arcs, so the parent times each port
-on the clock at our pin. A port budget of B that the block's SDC counts from the mean
-arrival A of the port's clock at our registers is, at our pin, an input delay of B + A (late
-A) for setup and A (early A) for hold, and an output delay of B - A for setup and -A for
-hold. The PCIe and USB4 ports are timed on the selected mux input, ``pcie_g4_clk`` or
-``pcie_g3_clk`` and ``usb_g3_clk`` or ``usb_g2_clk``, since the models know only the clocks
-at the pins.
+The models carry the block's clock insertion, its on-chip variation and its clock
+reconvergence pessimism removal in their arcs. Each arc was measured on the flat routed
+block under the sign-off constraints of its mode, that is 5% early and late derates on
+cells and nets, 10% on the SRAM cells (whose views are typical only), propagated clocks,
+and credit for the clock path that a port register shares with the register that the
+port's budget counts from. The setup model gives the late clock-to-output delay, and
+setup constraints from the late data path against the early capture clock. The ``_min``
+model gives the early clock-to-output delay, and hold constraints from the early data
+path against the late capture clock. Every figure counts from the clock at our pin.
 
-The models are written with an ideal edge at every input pin, and their setup and hold
-values at the data inputs are single figures. With the specification's driver and load,
-tests/liberty_check.tcl finds every port's worst setup and hold slack within 9 ps of flat
-timing of the routed block in every mode and corner. A parent that drives our inputs with
-slower edges than a ``BUFx4_ASAP7_75t_R`` should keep that much margin.
+The parent must therefore apply no derate and no further on-chip variation to the arcs of
+the ``tpa_top`` instance (a derate of 1.0 on it), while its own cells and nets keep the
+parent's derates. A derate on our arcs would count our variation twice, and the shared
+clock path credit inside the block is already taken, since the parent cannot see that
+path.
+
+The port budgets count from the mean clock arrival A at our registers, so the parent times
+each port on the clock at our pin with the delays below. B is the budget of the port and A
+the figure of its clock in the table. The same A serves setup and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup (``-max``)
+     - Hold (``-min``)
+   * - input
+     - ``set_input_delay`` B + A
+     - ``set_input_delay`` A
+   * - output
+     - ``set_output_delay`` B - A
+     - ``set_output_delay`` -A
+
+.. list-table:: Mean clock arrival A at our registers, counted from the clock edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives our clock pin (ps)
+   :header-rows: 1
+
+   * - Clock at our pin
+     - Budget clock
+     - full SS
+     - full FF
+     - reduced SS
+     - reduced FF
+     - shift SS
+     - shift FF
+   * - ``core_clk``
+     - core_clk
+     - 209.1
+     - 137.6
+     - 209.1
+     - 137.6
+     - 209.1
+     - 137.6
+   * - ``pcie_g4_clk`` (full, shift), ``pcie_g3_clk`` (reduced)
+     - pcie_clk
+     - 280.7
+     - 172.0
+     - 284.4
+     - 172.3
+     - 272.7
+     - 169.4
+   * - ``usb_g3_clk`` (full, shift), ``usb_g2_clk`` (reduced)
+     - usb_clk
+     - 296.0
+     - 171.9
+     - 302.8
+     - 173.9
+     - 286.9
+     - 167.6
+   * - ``ring_clk``
+     - ring_clk
+     - 85.2
+     - 54.5
+     - 85.2
+     - 54.5
+     - 85.2
+     - 54.5
+
+The figures are those of the layout that the models were written from, measured as the
+block's constraints measure them.
+
+The PCIe and USB4 ports are timed on the selected mux input, ``pcie_g4_clk`` or
+``pcie_g3_clk`` and ``usb_g3_clk`` or ``usb_g2_clk``, since the models know only the clocks
+at the pins. In shift mode ``scan_en`` has a budget on each of the four clocks.
+
+The figures hold for the specification's ``BUFx4_ASAP7_75t_R`` driver at every input and a
+10 fF load at every output. The clock-to-output tables keep the slope over the load that
+OpenROAD's timing model gives them. The setup and hold values of the inputs are single
+figures, and they include the delay that our own input wiring adds to that driver beyond
+the pin capacitance that the model lists (up to about 25 ps on the scan inputs). A slower
+driver than a ``BUFx4_ASAP7_75t_R`` is not covered by them. Three kinds of arc are not
+timed on the flat block and keep OpenROAD's nominal figures: the reset inputs, which are
+bounded by ``set_max_delay`` from the port alone, the setup arcs of ``scan_out`` in the
+functional modes, which are false paths there, and the clock tree arcs.
+
+``tests/liberty_check.tcl`` times the models in a wrapper with these delays and no derate,
+and the flat block with every derate of its constraints. Every port's worst setup and hold
+slack in the wrapper lies between 0.05 ps above and 2.0 ps below the flat
+figure, in every mode at SS and FF, as the specification's verification plan derives.

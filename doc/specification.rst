@@ -1585,10 +1585,32 @@ distortion in the bound can be traced to its cells. The two broken muxes, applie
 database, must fail it.
 
 The hand-off Liberty models are checked in a wrapper that holds the block as one instance of
-its model, with the port budgets, driver and load of the constraints. Every port's worst setup
-and hold slack must lie within 9 ps of flat timing of the routed block, in every mode at SS and
-FF. The full-mode run with the reduced mode's models, and a run with the setup model used for
-hold, must fail.
+its models, the setup model for setup and the ``_min`` model for hold, against flat timing of
+the routed block in every mode at SS and FF. The flat side is timed as sign-off times it, with
+every derate of the constraints, propagated clocks and clock reconvergence pessimism removal.
+The wrapper applies no derate, because the models carry the block's own. It gives each port
+the delays of the integration notes, the budget B moved by the mean clock arrival A of its
+clock (an input delay of B + A and an output delay of B - A), with the specification's driver
+and load. The resets, which are bounded by ``set_max_delay`` from the port alone, and the
+ports held by case analysis are left out, since neither side has a clocked path through them.
+
+Every figure of the models is computed from the worst flat path of its arc, so the wrapper
+repeats that path's slack. The two driver delays that the models take off, into the data pin
+and into the clock pin, come from the kit's ``BUFx4_ASAP7_75t_R`` table exactly as the timer
+takes them. What remains is rounding. The timer keeps times in single precision, about
+0.001 ps at 10 ns, and a slack or a model figure is a sum of some tens of such terms, so we
+allow 0.05 ps. That is the bound on optimism (wrapper slack above flat slack).
+
+Pessimism (wrapper slack below flat slack) has a second source, an arc that flat paths of
+several budgets share. ``scan_en`` in shift has a budget on each of the four clocks, but the
+model has one setup and one hold figure for each capturing clock, which takes the worst of
+the four launches, so a launch on another budget can read that figure too. At FF this costs
+1.78 ps on the setup slack of ``scan_en``, and nothing at SS. With the 0.05 ps of rounding the
+bound on pessimism is 2.0 ps. Every other port reads the arc of its own worst path.
+
+The full-mode run with the reduced mode's models, a run with the setup model used for hold,
+and a run with models measured without derates or pessimism removal, as the models of
+release 1.0 were, must fail.
 
 
 Model checking

@@ -36,17 +36,44 @@ session() {
 # Abstract
 session lef HANDOFF_STEP=lef HANDOFF_CORNERS=ss
 
-# Constraints of each mode, then the models of each mode and corner: tpa_top_MODE_CORNER.lib from
-# the late launch for setup, and tpa_top_MODE_CORNER_min.lib from the early launch for hold. A
-# session with both corners loaded would give the fast model the slow clock-to-output.
+# Constraints of each mode
+running=()
 for mode in full reduced shift; do
-  session "sdc_$mode" HANDOFF_STEP=sdc HANDOFF_MODE=$mode HANDOFF_CORNERS="ss ff"
+  session "sdc_$mode" HANDOFF_STEP=sdc HANDOFF_MODE=$mode HANDOFF_CORNERS="ss ff" &
+  running+=($!)
 done
-for mode in full reduced shift; do
+for pid in "${running[@]}"; do
+  wait "$pid"
+done
+
+# Models of each mode and corner: tpa_top_MODE_CORNER.lib for setup and tpa_top_MODE_CORNER_min.lib
+# for hold, each measured on the flat block with the sign-off derates first. A session with both
+# corners loaded would give the fast model the slow figures. HANDOFF_JOBS pairs of sessions run at
+# once, each with HANDOFF_THREADS threads, shift first because it takes longest.
+model() {
+  session "measure_$1_$2" HANDOFF_STEP=measure HANDOFF_MODE=$1 HANDOFF_CORNERS=$2
+  session "model_$1_$2" HANDOFF_STEP=model HANDOFF_MODE=$1 HANDOFF_CORNERS=$2
+}
+jobs=${HANDOFF_JOBS:-6}
+running=()
+failed=0
+for mode in shift full reduced; do
   for corner in ss ff; do
-    session "model_${mode}_$corner" HANDOFF_STEP=model HANDOFF_MODE=$mode HANDOFF_CORNERS=$corner
+    model $mode $corner &
+    running+=($!)
+    if [ ${#running[@]} -ge "$jobs" ]; then
+      wait "${running[0]}" || failed=1
+      running=("${running[@]:1}")
+    fi
   done
 done
+for pid in "${running[@]}"; do
+  wait "$pid" || failed=1
+done
+if [ $failed -ne 0 ]; then
+  echo "handoff: a model session failed" >&2
+  exit 1
+fi
 
 # Layout and netlist as the flow wrote them. The SRAMs stay black boxes in the GDS.
 cp "$results/6_final.gds" "$out/gds/tpa_top.gds"

@@ -33,42 +33,6 @@ proc write_with_header {file comment text} {
   close $stream
 }
 
-# Early and late arrival at every output for each clock edge and transition, from the time of
-# the edge, keyed by port, clock port, timing type and transition
-proc port_arrivals {} {
-  set clock_ports {}
-  set edge_time {}
-  foreach clock [all_clocks] {
-    dict set clock_ports [get_name $clock] [lmap source [get_property $clock sources] {get_full_name $source}]
-    lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise fall
-    dict set edge_time "[get_name $clock] ^" $rise
-    dict set edge_time "[get_name $clock] v" $fall
-  }
-  set arrivals {}
-  foreach port [all_outputs] {
-    sta::redirect_string_begin
-    report_arrival -digits 5 $port
-    set report [sta::redirect_string_end]
-    foreach line [split $report \n] {
-      if {![regexp {^\s*\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]
-          || ![dict exists $clock_ports $clock]} {
-        continue
-      }
-      set type [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]
-      set start [dict get $edge_time "$clock $edge"]
-      foreach related [dict get $clock_ports $clock] {
-        foreach transition {rise fall} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
-          if {[string is double -strict $early] && [string is double -strict $late]} {
-            dict set arrivals "[get_full_name $port] $related $type $transition" \
-              [list [expr {$late - $start}] [expr {$early - $start}]]
-          }
-        }
-      }
-    }
-  }
-  return $arrivals
-}
-
 # Linear interpolation in a one-dimensional table, and extrapolation beyond its ends
 proc table_value {index values x} {
   if {[llength $index] != [llength $values] || [llength $index] < 2} {
@@ -83,11 +47,61 @@ proc table_value {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
+# Delay of the specification's input driver into a lumped load, over its delay unloaded, as
+# OpenSTA adds it at an input port with a driving cell and no input transition
+proc driver_delay {library transition load} {
+  set stream [open $library rb]
+  set text [zlib gunzip [read $stream]]
+  close $stream
+  set start [string first "cell (BUFx4_ASAP7_75t_R)" $text]
+  set pattern [string map [list TRANSITION $transition] {cell_TRANSITION \([^)]*\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^)]*)\)}]
+  if {$start < 0 || ![regexp -start $start $pattern $text -> slews loads rows]} {
+    error "no cell_$transition table of BUFx4_ASAP7_75t_R in $library"
+  }
+  set slews [split [string map {" " ""} $slews] ,]
+  set loads [split [string map {" " ""} $loads] ,]
+  set rows [lmap row [regexp -all -inline {"[^"]*"} $rows] {split [string map {{"} "" " " ""} $row] ,}]
+  set delays {}
+  foreach x [list $load 0.0] {
+    set first [table_value $loads [lindex $rows 0] $x]
+    set second [table_value $loads [lindex $rows 1] $x]
+    lappend delays [table_value [lrange $slews 0 1] [list $first $second] 0.0]
+  }
+  return [expr {[lindex $delays 0] - [lindex $delays 1]}]
+}
+
 proc read_file {file} {
   set stream [open $file]
   set text [read $stream]
   close $stream
   return $text
+}
+
+# Figures of every path that a timing report holds, in the report's unit, from its lines. A path
+# checked against a clock gives both clock edges; a set_max_delay path gives no capture edge.
+proc report_paths {report} {
+  set paths {}
+  foreach chunk [lrange [split [string map [list "Startpoint: " \x01] $report] \x01] 1 end] {
+    set path {edges {}}
+    foreach line [split $chunk \n] {
+      set number {(-?[0-9.]+)}
+      if {[regexp "^\\s*$number\\s+$number\\s+clock (\\S+) \\((rise|fall) edge\\)\$" $line -> delay time clock edge]} {
+        dict lappend path edges [list $clock $time]
+      } elseif {[regexp "^\\s*$number\\s+$number\\s+clock uncertainty\$" $line -> delay]} {
+        dict set path uncertainty $delay
+      } elseif {[regexp "^\\s*$number\\s+$number\\s+output external delay\$" $line -> delay]} {
+        dict set path external $delay
+      } elseif {[regexp "^\\s*$number\\s+$number\\s+\[\\^v\]\\s+input external delay\$" $line -> delay]} {
+        dict set path external $delay
+      } elseif {[regexp "^\\s*$number\\s+slack \\((MET|VIOLATED)\\)\$" $line -> slack]} {
+        dict set path slack $slack
+      }
+    }
+    if {[llength [dict get $path edges]] == 2 && [dict exists $path slack] && [dict exists $path external]} {
+      lappend paths $path
+    }
+  }
+  return $paths
 }
 
 # Libraries of each corner, the SRAMs' typical views at both
@@ -205,6 +219,107 @@ switch $step {
     write_with_header $out/sdc/tpa_top_$mode.sdc "# $header" [join $lines \n]
   }
 
+  measure {
+    # Each port's figures from flat timing under the sign-off constraints, derates and clock
+    # reconvergence pessimism removal included, for the model step of the same mode and corner.
+    # Each is the arc that gives a wrapper the flat path's slack, where the wrapper clocks the
+    # block at its pins and moves each port budget by the mean clock arrival A of its clock.
+    set mode $::env(HANDOFF_MODE)
+    set corner [lindex $corners 0]
+    read_spef $results/6_final.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/tpa_top_$mode.sdc
+
+    # HANDOFF_DERATE=none measures without derates and pessimism removal, as the models of
+    # release 1.0 were written, for a bad case that the Liberty check must reject
+    if {[info exists ::env(HANDOFF_DERATE)] && $::env(HANDOFF_DERATE) eq "none"} {
+      unset_timing_derate
+      sta::set_crpr_enabled 0
+    }
+
+    # Clock ports of each clock, through the master for a clock generated at a mux
+    set master {}
+    foreach command [sdc_commands $out/sdc/tpa_top_$mode.sdc] {
+      if {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\]} $command -> clock source]} {
+        dict set master $clock $source
+      }
+    }
+    set clock_port {}
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set root [expr {[dict exists $master $name] ? [dict get $master $name] : $name}]
+      dict set clock_port $name [get_full_name [lindex [get_property [get_clocks $root] sources] 0]]
+    }
+
+    set stream [open $scratch/measure_${mode}_$corner.tsv w]
+    set mean {}
+    foreach clock [lsort [dict keys $clock_port]] {
+      dict set mean $clock [mean_clock_arrival $clock]
+      puts $stream [join [list MEAN $clock [dict get $clock_port $clock] [format %.5f [dict get $mean $clock]]] \t]
+    }
+
+    # Outputs, from every clock edge that reaches them: the clock-to-output delay D that gives the
+    # flat slack against an output delay of B - A
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      sta::redirect_string_begin
+      report_arrival $port
+      set report [sta::redirect_string_end]
+      set launches [lsort -unique [regexp -all -inline -line {^\s*\((\S+) (?:\^|v)\)} $report]]
+      foreach {- clock} $launches {
+        if {![dict exists $clock_port $clock]} {
+          continue
+        }
+        foreach edge {rise fall} type {rising_edge falling_edge} {
+          foreach transition {rise fall} {
+            foreach side {max min} {
+              sta::redirect_string_begin
+              report_checks -path_delay $side -${edge}_from [get_clocks $clock] -${transition}_to $port -format full -digits 5
+              set paths [report_paths [sta::redirect_string_end]]
+              foreach path $paths {
+                lassign [dict get $path edges] launch capture
+                set budget_clock [lindex $capture 0]
+                set required [expr {[lindex $capture 1] + [dict get $path uncertainty] + [dict get $path external] + [dict get $mean $budget_clock]}]
+                set delay [expr {$required - [lindex $launch 1] + ($side eq "max" ? -1 : 1) * [dict get $path slack]}]
+                puts $stream [join [list OUTPUT $name [dict get $clock_port $clock] $type $transition $side [format %.5f $delay]] \t]
+              }
+            }
+          }
+        }
+      }
+    }
+
+    # Inputs, against every clock that captures them: the setup or hold constraint S or H that
+    # gives the flat slack with an input delay of B + A. Both these and the outputs' delays still
+    # hold the driver's delay into the model's pins, which the model step takes off.
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {[dict exists $clock_port $name] || $name in [dict values $clock_port]} {
+        continue
+      }
+      foreach transition {rise fall} {
+        foreach side {max min} type {setup_rising hold_rising} {
+          sta::redirect_string_begin
+          report_checks -path_delay $side -${transition}_from $port -rise_to [all_clocks] -format full -digits 5
+          set paths [report_paths [sta::redirect_string_end]]
+          foreach path $paths {
+            lassign [dict get $path edges] launch capture
+            set budget_clock [lindex $launch 0]
+            set arrival [expr {[lindex $launch 1] + [dict get $path external] + [dict get $mean $budget_clock]}]
+            set capture_time [expr {[lindex $capture 1] + [dict get $path uncertainty]}]
+            if {$side eq "max"} {
+              set constraint [expr {$capture_time - $arrival - [dict get $path slack]}]
+            } else {
+              set constraint [expr {$arrival - $capture_time - [dict get $path slack]}]
+            }
+            puts $stream [join [list INPUT $name [dict get $clock_port [lindex $capture 0]] $type $transition $side [format %.5f $constraint]] \t]
+          }
+        }
+      }
+    }
+    close $stream
+  }
+
   model {
     set mode $::env(HANDOFF_MODE)
     set corner [lindex $corners 0]
@@ -245,10 +360,29 @@ switch $step {
     close $stream
     read_sdc $scratch/tpa_top_${mode}_model.sdc
 
-    # Arrival at each output from each clock edge, early and late, at the specification's load
-    # and with derates set aside as write_timing_model does
-    unset_timing_derate
-    set routed [port_arrivals]
+    # Figures of the measure step, the worst of each arc's paths: the latest clock-to-output delay
+    # and every constraint of the setup side for the model, the earliest delay for the _min model
+    set measured {}
+    set stream [open $scratch/measure_${mode}_$corner.tsv]
+    foreach line [split [read $stream] \n] {
+      if {[lindex $line 0] ni {OUTPUT INPUT}} {
+        continue
+      }
+      lassign $line kind pin related type transition side value
+      set key [list $pin $related $type $transition $side]
+      if {[dict exists $measured $key]} {
+        set value [expr {$kind eq "OUTPUT" && $side eq "min" ? min($value, [dict get $measured $key]) : max($value, [dict get $measured $key])}]
+      }
+      dict set measured $key $value
+    }
+    close $stream
+    if {![dict size $measured]} {
+      error "no figures in $scratch/measure_${mode}_$corner.tsv"
+    }
+
+    set driver_library [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_*.lib*]
+
+    # The specification's load at each output
     set port_load {}
     foreach port [all_outputs] {
       dict set port_load [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
@@ -285,14 +419,25 @@ switch $step {
       lappend lines $line
     }
 
-    # Clock-to-output arcs, late for the model and early for the hold-side model (_min).
-    # write_timing_model takes each arc from the late launch only, and the clock muxes and the
-    # test_mode bypass start the early launch up to about 50 ps ahead even without derates. It also
-    # starts from the arrival without the port load and adds the driver's own delay change
-    # for the load, which misses the load's effect through the wire to the pin (up to 21 ps on
-    # scan_out[14]). Each table is therefore moved so that it gives the routed arrival, late or
-    # early, at the specification's load plus the pin's own capacitance, as a parent reads it,
-    # and it keeps its slope over the load.
+    # Capacitance of every pin, for the driver's delay into the clock and data pins. The flat
+    # figures count from the clock edge at the input of the specification's driver, and the
+    # model's from the clock at its pin.
+    set capacitance {}
+    foreach line $lines {
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      if {[regexp {^\s*capacitance : (\S+);} $line -> value]} {
+        dict set capacitance $pin $value
+      }
+    }
+    set clock_drive {}
+    foreach pin [lsort -unique [lmap key [dict keys $measured] {lindex $key 1}]] {
+      dict set clock_drive $pin [driver_delay $driver_library rise [dict get $capacitance $pin]]
+    }
+
+    # Each clock-to-output table is moved so that it gives the measured delay at the specification's
+    # load plus the pin's own capacitance, and keeps its slope over the load. Each setup and hold
+    # constraint of an input takes the measured figure. An arc that no flat path times (a setup arc
+    # under a false path, say) keeps write_timing_model's nominal figure, and the log lists it.
     foreach side {max min} {
       set side_lines {}
       set pin ""
@@ -302,6 +447,7 @@ switch $step {
       set pin_capacitance 0
       set index {}
       set replaced 0
+      set nominal {}
       foreach line [split [join $lines \n] \n] {
         regexp {^\s*pin\("([^"]+)"\)} $line -> pin
         regexp {^\s*related_pin : "([^"]*)";} $line -> related
@@ -318,15 +464,30 @@ switch $step {
         }
         if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
             && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> prefix values suffix]} {
-          set key "$pin $related $type [string range $table 5 end]"
-          if {![dict exists $routed $key] || ![dict exists $port_load $pin]} {
-            error "no arrival at $pin from $related ($type [string range $table 5 end])"
+          set key [list $pin $related $type [string range $table 5 end] $side]
+          if {[dict exists $measured $key]} {
+            set load [expr {[dict get $port_load $pin] + $pin_capacitance}]
+            set shift [expr {[dict get $measured $key] - [dict get $clock_drive $related] - [table_value $index [split $values ,] $load]}]
+            set line $prefix[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$suffix
+            incr replaced
+          } else {
+            lappend nominal "$pin $related $type [string range $table 5 end]"
           }
-          lassign [dict get $routed $key] late early
-          set load [expr {[dict get $port_load $pin] + $pin_capacitance}]
-          set shift [expr {($side eq "max" ? $late : $early) - [table_value $index [split $values ,] $load]}]
-          set line $prefix[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$suffix
-          incr replaced
+        }
+        if {$type in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}
+            && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> prefix values suffix]} {
+          if {[llength [split $values ,]] != 1} {
+            error "constraint table of $pin against $related is not scalar"
+          }
+          set key [list $pin $related $type [string range $table 0 3] [expr {$type eq "setup_rising" ? "max" : "min"}]]
+          if {[dict exists $measured $key]} {
+            set drive [driver_delay $driver_library [string range $table 0 3] $pin_capacitance]
+            set constraint [expr {[dict get $measured $key] + ($type eq "setup_rising" ? 1 : -1) * ([dict get $clock_drive $related] - $drive)}]
+            set line $prefix[format %.5f $constraint]$suffix
+            incr replaced
+          } else {
+            lappend nominal "$pin $related $type [string range $table 0 3]"
+          }
         }
         if {$side eq "min" && [regexp {^\s*library \((\S+)\) \{} $line -> library]} {
           set line [string map [list "($library)" "(${library}_min)"] $line]
@@ -334,7 +495,10 @@ switch $step {
         lappend side_lines $line
       }
       if {$replaced == 0} {
-        error "no clock-to-output arc found in the model of $mode at $corner"
+        error "no arc of the model of $mode at $corner was measured"
+      }
+      foreach arc $nominal {
+        puts "handoff: $mode $corner $side: nominal, no flat path: $arc"
       }
       set suffix [expr {$side eq "min" ? "_min" : ""}]
       write_with_header $out/lib/tpa_top_${mode}_$corner$suffix.lib "/* $header */" [join $side_lines \n]

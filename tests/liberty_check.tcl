@@ -6,14 +6,13 @@
 set script [file normalize [info script]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Largest difference of a port's worst setup or hold slack between the models and the flat block,
-# in ps. Setup is read from the late model and hold from the early one, so the clock muxes' spread
-# of early and late launch no longer counts. What remains comes from the models being written with
-# an ideal edge at every input pin, where the specification's driver gives about 18 ps: the
-# scalar setup and hold values of the data inputs move by up to 8.0 ps (scan_in[0] in shift at
-# the slow corner), and every ring output by 6.2 ps, which follows the ring_clk pin. At the fast
-# corner nothing moves by more than 5.7 ps.
-set tolerance 9.0
+# Bounds on a port's worst setup or hold slack in the wrapper against flat timing, in ps: the
+# wrapper may show at most this much more slack (optimism) and at most this much less
+# (pessimism), as the verification plan derives them. The models repeat the worst flat path of
+# every arc, so optimism is the timer's rounding only. Pessimism also holds the arcs of scan_en
+# in shift, each shared by launches on four budgets.
+set optimism_bound 0.05
+set pessimism_bound 2.0
 
 proc corner_libraries {corner} {
   set process [string toupper $corner]
@@ -67,51 +66,12 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "fl
   set ::clock_tree_built 1
   read_sdc constraints/tpa_top_$mode.sdc
 
+  # Every derate of the constraints and clock reconvergence pessimism removal stay on, as in
+  # sign-off. The port budgets count from the mean clock arrival A at the registers, which the
+  # wrapper adds to its budgets.
   set stream [open $::env(LIBERTY_CHECK_OUTPUT) w]
-
-  # Reference registers of the port delays, as the constraints chose them
-  foreach clock {core_clk pcie_clk usb_clk ring_clk} {
-    set reference_register($clock) [dict get [at_mean_arrival $clock] -reference_pin]
-  }
-
-  # Slacks as sign-off times them, for the record
-  write_port_slacks $stream SIGNOFF
-
-  # write_timing_model sets every derate aside and writes nominal arcs, and the model can't share
-  # clock path with a register inside the block, so both sides are timed without derates and
-  # without clock reconvergence pessimism removal
-  unset_timing_derate
-  sta::set_crpr_enabled 0
-
-  # Clock arrival at each reference register. An input budget launches from the register's early
-  # or late arrival. An output budget is checked against the register as capture clock, where
-  # OpenSTA pairs a generated clock's late source latency with the early delays after the mux for
-  # hold, and the reverse for setup. Those two arrivals are taken from a timed output path, and
-  # are left out (-) where no output is timed against the register.
-  foreach clock {core_clk pcie_clk usb_clk ring_clk} {
-    set reference [get_full_name $reference_register($clock)]
-    set early [get_property $reference_register($clock) arrival_min_rise]
-    set late [get_property $reference_register($clock) arrival_max_rise]
-    set capture {}
-    foreach port [all_outputs] {
-      foreach delay {max min} {
-        foreach end [find_timing_paths -to $port -path_delay $delay] {
-          if {[$end is_output_delay] && [get_name [$end target_clk]] eq $clock
-              && [get_full_name [[$end target_clk_path] pin]] eq $reference} {
-            dict set capture $delay [sta::time_sta_ui [$end target_clk_delay]]
-          }
-        }
-      }
-      if {[dict size $capture] == 2} {
-        break
-      }
-    }
-    foreach delay {max min} {
-      if {![dict exists $capture $delay]} {
-        dict set capture $delay -
-      }
-    }
-    puts $stream [join [list REFERENCE $clock $reference $early $late [dict get $capture max] [dict get $capture min]] \t]
+  foreach clock [all_clocks] {
+    puts $stream [join [list MEAN [get_name $clock] [mean_clock_arrival $clock]] \t]
   }
   write_port_slacks $stream
   close $stream
@@ -119,22 +79,19 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "fl
 }
 
 # Wrapper session: a top level with the block as one instance of its Liberty models (setup from
-# the late one, hold from the early one _min), and the mode's port environment with its budgets
-# moved from the mean clock arrival to the clock pin
+# the late one, hold from the early one _min) and no derate, and the mode's port environment with
+# each budget moved by the mean clock arrival of its clock to the clock pin
 if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wrapper"} {
   set mode $::env(LIBERTY_CHECK_MODE)
   set corner $::env(LIBERTY_CHECK_CORNER)
   set work $::env(LIBERTY_CHECK_WORK)
 
-  # Reference arrivals from the flat session
+  # Mean clock arrivals from the flat session
   set stream [open $::env(LIBERTY_CHECK_FLAT)]
   foreach line [split [read $stream] \n] {
-    if {[lindex $line 0] eq "REFERENCE"} {
-      lassign $line - clock - early late setup_capture hold_capture
-      set arrival($clock,early) $early
-      set arrival($clock,late) $late
-      set arrival($clock,setup_capture) $setup_capture
-      set arrival($clock,hold_capture) $hold_capture
+    if {[lindex $line 0] eq "MEAN"} {
+      lassign $line - clock arrival
+      set mean($clock) $arrival
     }
   }
   close $stream
@@ -257,6 +214,7 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
   }
 
   set excluded {}
+  set constant {}
   foreach command $recorded {
     set name [lindex $command 0]
     switch $name {
@@ -272,7 +230,21 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
         }
         $name {*}[lmap word [lrange $command 1 end] {object $word}]
       }
-      create_clock - set_case_analysis - set_driving_cell - set_load - set_false_path {
+      set_case_analysis {
+        if {[inside $command]} {
+          puts "WRAPPER left out, inside the block: $command"
+          continue
+        }
+
+        # A port held constant has no timed path, only the slack of its budget's arrival
+        if {[lindex $command 2 0] eq "@get_ports"} {
+          foreach port [get_ports [lindex $command 2 1]] {
+            lappend constant [get_full_name $port]
+          }
+        }
+        $name {*}[lmap word [lrange $command 1 end] {object $word}]
+      }
+      create_clock - set_driving_cell - set_load - set_false_path {
         if {[inside $command]} {
           puts "WRAPPER left out, inside the block: $command"
           continue
@@ -287,10 +259,9 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
         $name {*}[lmap word [lrange $command 1 end] {object $word}]
       }
       set_input_delay - set_output_delay {
-        # An input budget B against the reference register's clock arrival A becomes B + A
-        # against the clock at the model's pin, and an output budget B becomes B - A. Inputs take
-        # the late or early launch arrival, outputs the setup or hold capture arrival, as the
-        # flat timing does.
+        # A budget B against the mean clock arrival A at the registers becomes an input delay
+        # of B + A, or an output delay of B - A, against the clock at the model's pin, for setup
+        # and hold alike
         set words [lrange $command 1 end]
         set options {}
         set sides {}
@@ -321,17 +292,7 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
         foreach side $sides {
           set offset 0.0
           if {[dict exists $options -reference_pin]} {
-            if {$name eq "set_input_delay"} {
-              set offset [expr {$side eq "-max" ? $arrival($clock,late) : $arrival($clock,early)}]
-            } else {
-              set capture [expr {$side eq "-max" ? $arrival($clock,setup_capture) : $arrival($clock,hold_capture)}]
-              if {$capture eq "-"} {
-                # Flat timing checks no output against this register, so neither does the wrapper
-                puts "WRAPPER left out, no output timed against the reference of $clock: $command $side"
-                continue
-              }
-              set offset [expr {-$capture}]
-            }
+            set offset [expr {$name eq "set_input_delay" ? $mean($clock) : -$mean($clock)}]
           }
           $name -clock [object [list @get_clocks $clock]] $side {*}$add [expr {$delay + $offset}] [object $ports]
         }
@@ -341,7 +302,7 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
         continue
       }
       set_timing_derate {
-        # The model's arcs are nominal, and the flat session drops the derates too
+        # The models carry the block's derates already, so none applies to the instance
         continue
       }
       default {
@@ -354,6 +315,9 @@ if {[info exists ::env(LIBERTY_CHECK_STEP)] && $::env(LIBERTY_CHECK_STEP) eq "wr
   set stream [open $::env(LIBERTY_CHECK_OUTPUT) w]
   foreach port [lsort -unique $excluded] {
     puts $stream [join [list EXCLUDED $port] \t]
+  }
+  foreach port [lsort -unique $constant] {
+    puts $stream [join [list CONSTANT $port] \t]
   }
   write_port_slacks $stream
   close $stream
@@ -381,11 +345,10 @@ proc read_slacks {file} {
     if {[lindex $line 0] eq "PORT"} {
       lassign $line - port direction setup hold
       dict set slacks $port [list $setup $hold]
-    } elseif {[lindex $line 0] eq "SIGNOFF"} {
-      lassign $line - port direction setup hold
-      dict set ::signoff_slacks $port [list $setup $hold]
     } elseif {[lindex $line 0] eq "EXCLUDED"} {
       lappend ::excluded [lindex $line 1]
+    } elseif {[lindex $line 0] eq "CONSTANT"} {
+      lappend ::constant [lindex $line 1]
     }
   }
   close $stream
@@ -443,7 +406,7 @@ foreach mode $option(-modes) {
 
     # Compare each port's worst setup and hold slack
     set excluded {}
-    set signoff_slacks {}
+    set constant {}
     set flat_slacks [read_slacks $flat]
     set wrapper_slacks [read_slacks $wrapper]
     set compared 0
@@ -451,8 +414,13 @@ foreach mode $option(-modes) {
     if {[llength $excluded]} {
       puts "LIBERTY $mode $corner: left out, bounded by set_max_delay -ignore_clock_latency from the port: [join $excluded]"
     }
+    if {[llength $constant]} {
+      puts "LIBERTY $mode $corner: left out, held by set_case_analysis: [join $constant]"
+    }
+    set worst_optimism {0 -}
+    set worst_pessimism {0 -}
     dict for {port pair} $flat_slacks {
-      if {$port in $excluded} {
+      if {$port in $excluded || $port in $constant} {
         continue
       }
       if {![dict exists $wrapper_slacks $port]} {
@@ -472,7 +440,13 @@ foreach mode $option(-modes) {
         incr compared
         set difference [expr {$model_slack - $flat_slack}]
         lappend rows [list [expr {abs($difference)}] $mode $corner $port $check $flat_slack $model_slack]
-        if {abs($difference) > $tolerance} {
+        if {$difference > [lindex $worst_optimism 0]} {
+          set worst_optimism [list $difference "$port $check"]
+        }
+        if {-$difference > [lindex $worst_pessimism 0]} {
+          set worst_pessimism [list [expr {-$difference}] "$port $check"]
+        }
+        if {$difference > $optimism_bound || -$difference > $pessimism_bound} {
           incr missed
         }
       }
@@ -485,22 +459,9 @@ foreach mode $option(-modes) {
       puts "LIBERTY FAIL $mode $corner: no port slack to compare"
       incr missed
     }
-    puts "LIBERTY $mode $corner: $compared slacks compared, $missed outside $tolerance ps or timed on one side only"
-
-    # What the comparison sets aside: the model against sign-off's own flat timing
-    set worst {0 {}}
-    dict for {port pair} $signoff_slacks {
-      if {$port in $excluded || ![dict exists $wrapper_slacks $port]} {
-        continue
-      }
-      foreach check {setup hold} signoff_slack $pair model_slack [dict get $wrapper_slacks $port] {
-        if {"inf" ni [list $signoff_slack $model_slack] && $model_slack - $signoff_slack > [lindex $worst 0]} {
-          set worst [list [expr {$model_slack - $signoff_slack}] "$port $check"]
-        }
-      }
-    }
-    puts [format "LIBERTY %s %s: against sign-off's flat timing, with derates and pessimism removal, the model is at most %.1f ps optimistic (%s)" \
-      $mode $corner [lindex $worst 0] [lindex $worst 1]]
+    puts "LIBERTY $mode $corner: $compared slacks compared, $missed more than $optimism_bound ps optimistic, more than $pessimism_bound ps pessimistic, or timed on one side only"
+    puts [format "LIBERTY %s %s: most optimistic %+.3f ps (%s), most pessimistic %+.3f ps (%s)" $mode $corner \
+      [lindex $worst_optimism 0] [lindex $worst_optimism 1] [expr {-[lindex $worst_pessimism 0]}] [lindex $worst_pessimism 1]]
     if {$missed} {
       incr failures
     }
@@ -527,4 +488,4 @@ if {$failures} {
   puts "LIBERTY FAIL: $failures of [expr {[llength $option(-modes)] * [llength $option(-corners)]}] mode and corner pairs"
   exit 1
 }
-puts "LIBERTY PASS: every port's worst setup and hold slack within $tolerance ps of flat timing"
+puts "LIBERTY PASS: every port's worst setup and hold slack at most $optimism_bound ps optimistic and $pessimism_bound ps pessimistic against flat timing"

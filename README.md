@@ -60,10 +60,11 @@ project's own checks.
 | size | about 50,000 placed instances | 49,466 placed cells and 18 macros | placement |
 | signal layers | M1 to M7, nothing in the keep-out on M1 to M7 | none above M7, keep-out empty | floorplan check |
 | scan | 16 chains, each in one domain | 16 chains, 10,063 scan flops, a pattern through each with none wrong | scan shift |
-| hand-off models | port slacks close to flat timing | within 9 ps in every mode and corner | Liberty check |
+| hand-off models | never optimistic against the block's sign-off | against flat timing with the sign-off derates and pessimism removal, every mode at SS and FF: at most 0.006 ps optimistic and 1.78 ps pessimistic (`scan_en` setup, shift, FF), within the check's 0.05 and 2.0 ps | Liberty check |
 | power on the workload | no limit | 123.3 mW at TT, 103.9 mW of it in the macros | power |
-| transmit capacity | 500 beats per 1,000 core cycles | 550 (minimum-size TLPs with DLLPs), 524 (the same after full-size TLPs), 898 (full-size TLPs) | bench capacity |
-| receive capacity | 500 beats per 1,000 core cycles | 611, 550 after full-size TLPs, 897 | bench capacity |
+| transmit capacity | 500 beats per 1,000 core cycles in every history | 524, the lowest: minimum-size TLPs with DLLPs from a full buffer and after full-size TLPs; 550 from power-on; 898 for full-size TLPs; none of 1,562 swept offsets below 524 | bench capacity, offset sweep |
+| receive capacity | 500 beats per 1,000 core cycles in every history | 550, the lowest (from full buffers and after full-size TLPs); 611 from power-on; 897 for full-size TLPs; none of 1,562 swept offsets below 550 | bench capacity, offset sweep |
+| DLLPs alone | no floor: the specification leaves them out, since the single-port descriptor macro holds them to half of it | 250 in each direction, against the derived 250 | bench capacity |
 | credit loop | grant within 6 core + 4 usb_clk cycles of the freed slot | latest grant 3.15 ns after the packet's last beat leaves, against 18.4 ns | bench credits |
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
@@ -125,16 +126,25 @@ in `signoff/pending` under a key without a colon.
 | `tests/clock_mux.sh` | glitch-free switching of the clock mux in RTL, built of kit cells |
 | `tests/clock_mux_netlist.sh` | both muxes in the routed netlist with SDF delays at SS and FF, over 800 switches each way: no pulse at the mux output or at a tree leaf shorter than half the faster input period, less the steady clock's own duty distortion; writes the hand-off report |
 | `flow/check_abstract.py` | the LEF abstract: a pin for every port, supply pins on M8 and M9 only, obstructions on M1 to M7 outside the keep-out, the fixed outline |
-| `tests/liberty_check.tcl` | the Liberty models in a wrapper with the specification's budgets, driver and load against flat timing of the routed block: every port's worst setup and hold slack within 9 ps, every mode and corner |
+| `tests/liberty_check.tcl` | the Liberty models in a wrapper with the specification's budgets, driver and load against flat timing of the routed block with every derate and pessimism removal of sign-off: every port's worst setup and hold slack at most 0.05 ps optimistic and 2.0 ps pessimistic, every mode at SS and FF |
+| `tests/capacity_offsets.sh` | mix A from 1,562 settle offsets in both directions on the sign-off bench, every history at 500 beats per 1,000 cycles or more and none below the capacity run's figure |
 | `tests/path_report.py` | the run record's worst paths by class, hold buffers by what they drive, and the worst IR spot, from a sign-off run's reports |
 
 ## Known weaknesses
 
-- Minimum-size TLPs with DLLPs reach 550 beats per 1,000 cycles from power-on, but 524 after
-  full-size TLPs: the writer and the reader can settle two slots apart and meet in a bank on
-  some packets. That is 5% over the requirement, found in 216 simulated histories, not a
-  proof. Full-size TLPs lost about 2.5% with the bank change (898), and short TLPs of three
-  lines, which no requirement covers, fell to 559 to 633.
+- The capacity floor of 500 beats per 1,000 cycles rests on measurement, not on a proof.
+  The worst case found is minimum-size TLPs with DLLPs (mix A) with the transmit buffer
+  full and the writer 4 slots behind the reader, where the two meet in a bank once a group:
+  524 beats per 1,000 cycles, 4.8% over the floor. Mix A after full-size TLPs settles there
+  too. The offset sweep ran 1,562 histories (every hold of 0 to 70 packets, 22 release
+  cycles, both slot parities) and none fell below 524 in transmit or 550 in receive, but
+  it does not reach every state of the arbiters' priority toggles. A full-buffer state with
+  two meetings a group, which would give exactly 500, was never seen and is not ruled out.
+- DLLPs alone are left out of the capacity floor. They run at 250 beats per 1,000 cycles in
+  both directions, half the floor, because each DLLP takes one slot and one write and one
+  read of the single-port descriptor macro for two DWs of payload. The specification
+  treats a run of DLLPs alone as a burst, which `pcie_in_ready` holds back, and not as a
+  sustained load.
 - After a core reset alone the configuration returns within 20 ring_clk cycles, and a
   tunneled packet that arrives before that is checked against the default HopID. The far end
   must wait 200 ns after its path reset, as the integration notes say.
@@ -157,15 +167,31 @@ in `signoff/pending` under a key without a colon.
   routed database (run eco-1), so a round that changes cells routes the whole design again.
   Its rounds load both corners in one session and read shift setup about 40 ps more
   pessimistic than sign-off does.
-- The Liberty models have ideal edges at their inputs and single setup and hold figures, so
-  the model check holds them to 9 ps of flat timing, not less. They carry no on-chip
-  variation, which the parent's sign-off must add.
+- The Liberty models carry the block's derates and its clock reconvergence pessimism
+  removal, so the parent must put no derate on the block's arcs. Their setup and hold figures
+  at the inputs are single values for the specification's `BUFx4_ASAP7_75t_R` driver and
+  include up to about 25 ps of our own input wiring behind it, so a slower driver is not
+  covered. The reset inputs, `scan_out` setup in the functional modes and the clock tree arcs
+  keep OpenROAD's nominal figures, since no flat path times them. The 2.0 ps bound on
+  pessimism in the model check is measured (1.78 ps on `scan_en` setup in shift at FF, where
+  four budgets share one arc), not derived.
 - A rate select that turns back within about 30 ns of its last change can find both enables
   of its mux high and pass pulses of 0.1 ns. The integration notes hold each select for 100 ns,
-  and the netlist simulation switches them no faster. At the pcie_clk leaf the steady clock's
-  low phase is 0.98 ns at SS, because rise and fall delays of the tree differ, so the
-  simulation bounds each pulse by the steady one rather than by the 1.0 ns figure. Icarus
-  takes the SDF's unconditional arcs and late values only and models no metastability.
+  and the netlist simulation switches them no faster. Icarus takes the SDF's unconditional
+  arcs and late values only and models no metastability.
+- The clock mux report bounds each pulse by half the faster input period less the
+  distortion that the steady clock itself shows at the same point, not by the literal half
+  period, and the steady full-rate clock's shorter phase is already under the literal bound.
+  On pcie_clk it is 0.9955 ns at the mux output and 0.9836 ns at the leaf at SS, 4.5 and
+  16.4 ps short of 1.0 ns (0.9960 and 0.9910 ns at FF). By the report's stage table, the
+  mux's `AND2x2` gate falls 5.3 ps later than it rises and the port's `BUFx12f` 1.3 ps, the
+  `AO211x2` output gate gives 1.9 ps back, and the six `BUFx16f` buffers from the mux to the
+  leaf add 0.6 to 3.4 ps each, 11.8 ps together. On usb_clk the `AO211x2` rises 8.6 ps later
+  than it falls, so the high phase at the mux output is 1.5947 ns, 5.3 ps short of 1.6 ns,
+  and the tree's buffers then add 14.3 ps the other way, so at the leaf the low phase is the
+  shorter one at 1.5910 ns, 9.0 ps short. The timer's sums differ from the simulation's by
+  0.2 ps. Switching adds no shorter pulse: in 1,608 switches a corner the shortest pulse at
+  each point equals the steady clock's own.
 - DRC is judged on the windows that the sign-off command samples, not on the whole die.
 - The outline script's warning for an outline that no longer fits shares the message ID FLW 904
   with the keep-out message of the floorplan script.
