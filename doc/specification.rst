@@ -1109,9 +1109,8 @@ reach, as does mix A after mix B in the capacity run. Over two groups each side 
 lines, idles 2 cycles and loses 1 cycle to a meeting, so two groups take 21 cycles for 11
 payload beats, which is 524 beats per 1,000 cycles, 4.8% over the requirement. A trace of
 the transmit buffer manager's requests, taken outside sign-off, showed these cycles in
-both full states. The same buffer at
-59 slots runs at 550. No history fell
-below 524 in the transmit direction or 550 in the receive direction. The sweep covers the
+both full states. The same buffer at 59 slots runs at 550. No history fell below 524 in the
+transmit direction or 550 in the receive direction. The sweep covers the
 offsets, the release cycles and the starting slot, but not every state of the arbiters'
 priority toggles, so the floor rests on these measurements and on the argument above
 rather than on a proof over all states.
@@ -1380,8 +1379,8 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
    * - capacity
      - Both link clocks at the core frequency, mix A, mix B and a DLLP burst in both
        directions. Each mix is measured once the buffers have filled, over whole packet
-       groups in a window of 30,000 core cycles, and rounded to the nearest beat, so the figure does
-       not depend on where the window starts. It also prints the DLLP-burst figure and
+       groups in a window of 30,000 core cycles, and rounded to the nearest beat, so the
+       figure does not depend on where the window starts. It also prints the DLLP-burst figure and
        checks it against the 250 derived above, within 5%. At the end it holds back the
        far end's grants and checks the example of the interface document's *PCIe input*:
        ``pcie_in_ready`` must stay high while TLPs of 16, 8, 4, 2 and 1 slots, each
@@ -1545,8 +1544,8 @@ Measured capacity
 The capacity run reports the lowest of the mix A and mix B rows for each direction, 524 for
 transmit and 550 for receive, and the sweep of *Offsets of mix A* found no history below
 them. After mix B the transmit buffer is full, so mix A runs at the worst offset there as
-well. Mix B loses about 2.5% against the first bank mapping for the same reason, with the buffer full and the writer
-two slots behind the reader. Short TLPs of three lines, which no requirement covers, now meet
+well. Mix B loses about 2.5% against the first bank mapping, with the buffer full and the
+writer behind the reader. Short TLPs of three lines, which no requirement covers, now meet
 more often than before and measured 559 to 633, all above 500.
 
 Other simulations

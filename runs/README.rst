@@ -88,3 +88,13 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck)
      - 7,564 standard cells
+   * - `signoff-5 <signoff-5.rst>`_
+     - eb0ca0e
+     - release run of release 1.0.1: clean rebuild in a fresh clone to GDS, hand-off views,
+       SIGNOFF PASS with ``--release``
+     - +32.2 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 7,564 standard cells

@@ -11,10 +11,11 @@ the buffer drains. The block is one flat level, `tpa_top`, in ASAP7 at 1.0625 GH
 ![Layout of run signoff-3](runs/signoff-3.png)
 
 The picture is the routed layout of run signoff-3, drawn from its GDS by
-`flow/layout_picture.py` (M2 to M7 and the macro outlines): the transmit buffer's macro row
-along the north edge, the receive buffer's along the south edge, each with its descriptor
-macro at the middle of the band's edge, and the empty keep-out of the USB4 lane PLL's loop
-filter in the south-east corner.
+`flow/layout_picture.py` (M2 to M7 and the macro outlines). The GDS of run signoff-5, the
+release run of 1.0.1, draws the same picture byte for byte. It shows the transmit buffer's
+macro row along the north edge, the receive buffer's along the south edge, each with its
+descriptor macro at the middle of the band's edge, and the empty keep-out of the USB4 lane
+PLL's loop filter in the south-east corner.
 
 ## RTL freeze
 
@@ -28,31 +29,35 @@ other traffic at 423 beats per 1,000 core cycles against the required 500, and t
 bank mapping was changed so that consecutive slots start two banks apart (design review row
 15). The outline stays fixed.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 106f9eb. In run signoff-4 (`runs/signoff-4.rst`) the sign-off command
-with `--release` ended `SIGNOFF PASS` (29 checks, nothing open), `make handoff` built every
-hand-off view equal to the committed ones, and every own check passed. The layout it judged
-was built from an empty build folder in a fresh clone (run signoff-3), by flow inputs that
-are the same at 106f9eb; it was not built a second time from a fresh clone of 106f9eb itself.
+| release | commit | run | what it added |
+|---|---|---|---|
+| 1.0.1 (current) | eb0ca0e | signoff-5 (`runs/signoff-5.rst`) | Liberty models with the block's derates and pessimism removal, checked against derated flat timing; capacity figures that are the lowest of every history, with the worst settle offset driven in the capacity run |
+| 1.0 (previous) | 106f9eb | signoff-4 (`runs/signoff-4.rst`) | the first signed-off layout and its hand-off views |
+
+Release 1.0.1 is commit eb0ca0e. A fresh clone of that commit, with the locked folder beside
+it and an empty build folder, ran `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release`: the flow
+from synthesis to GDS, `make handoff`, the sign-off command with `--release`, which ended
+`SIGNOFF PASS` with nothing open and the lock check run, and every own check, which passed.
+The layout is the same as release 1.0's, byte for byte in its DEF, netlist and SPEF, since no
+input of the flow changed. Each release builds from its own commit with `make signoff`.
 
 ## Targets and results
 
-The figures come from run signoff-4, the release run, whose 185 figures equal those of run
-signoff-3 (`runs/signoff-3.rst`) but the RTL simulation's run time: the layout rebuilt from an
-empty build folder by the flow of commit 03be164 with its ECO stage, judged at commit 106f9eb
-by the sign-off command in the modes full, reduced and shift at SS, TT and FF, and by the
-project's own checks.
+The figures come from run signoff-5, the release run of release 1.0.1: the layout built from
+an empty build folder in a fresh clone of commit eb0ca0e, judged there by the sign-off command
+in the modes full, reduced and shift at SS, TT and FF, and by the project's own checks.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS in full, reduced and shift at SS, TT and FF | SIGNOFF PASS with the release bars, 29 checks passed | `signoff` |
+| sign-off | SIGNOFF PASS in full, reduced and shift at SS, TT and FF | SIGNOFF PASS with the release bars, 30 checks passed, the lock check among them | `signoff` |
 | core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF (full and reduced); +1,808 ps in shift | slack |
 | hold | no negative slack | +17.9 ps at SS, +10.8 at TT, +4.7 at FF, every mode | slack |
 | skew within each domain | 80 ps | core_clk 39.0 ps, pcie_clk 28.6 ps, usb_clk 33.2 ps, ring_clk 5.8 ps (SS) | clock report |
 | insertion delay | 350 ps core_clk, 420 ps pcie_clk and usb_clk | 246.2 ps, 324.3 ps, 343.1 ps (SS, reduced; full is lower) | clock report |
 | clock slew | 60 ps at TT | 41.3 ps | clocks |
-| clock mux switching | no pulse under half the faster input period | 1,608 switches a corner at SS and FF; shortest pulses equal the steady clock's own (0.9955 ns at the pcie_clk mux, 1.5947 ns at the usb_clk mux) | clock mux simulation |
+| clock mux switching | no pulse under half the faster input period | 1,608 switches a corner at SS and FF; shortest pulses equal the steady clock's own (0.9955 ns at the pcie_clk mux, 1.5947 ns at the usb_clk mux), which is 4.5 and 5.3 ps under the literal bound (known weaknesses) | clock mux simulation |
 | static IR drop | 3% per rail | VDD 2.45%, VSS 1.78%, both at the receive descriptor macro | ir |
 | DRC and LVS | clean | no violation of the rules the check judges, on 77 of 384 windows; every pin and port on its net, traced through metal and vias since the kit has no LVS deck | drc, lvs |
 | SLVT share of cells | at most 28% | 6.1% | vt share |
@@ -74,14 +79,16 @@ project's own checks.
 Closed: the specification and its review table, two Murphi models of the credit and
 link-state protocol, the reference model, the RTL of every unit (frozen, with one change on a
 failing test), the testbench with nine runs, coverage and mutants, the constraints of the
-three modes, the flow from RTL to GDS with its post-route ECO stage, and the hand-off views.
-The layout of run signoff-3, rebuilt from an empty build folder, passes the whole sign-off run
-in every mode and corner with the release bars (`SIGNOFF PASS`, run signoff-4) and every own
-check, and `signoff/pending` is empty.
+three modes, the flow from RTL to GDS with its post-route ECO stage, and the hand-off views,
+whose Liberty models carry the block's on-chip variation. The layout built from an empty
+build folder in a fresh clone of the release commit passes the whole sign-off run in every
+mode and corner with the release bars (`SIGNOFF PASS`, run signoff-5) and every own check,
+and `signoff/pending` is empty.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
-and the macros have typical timing views only. The ECO stage routes the whole design again
-when a round changes cells (run eco-1).
+and the macros have typical timing views only. The capacity floor rests on 1,562 swept
+histories and the capacity run, not on a proof over every state of the arbiters. The ECO
+stage routes the whole design again when a round changes cells (run eco-1).
 
 ## Building and testing
 
@@ -92,7 +99,7 @@ The test command, which CI runs, is
 It runs the sign-off command on the sources, bench, coverage and mutants, the flow through
 placement, the early sign-off run on the placed database, the floorplan, crossing bounds and
 power grid checks and the clock mux check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit b12db05, with an empty `HOME`, it took 20 minutes and ended with
+fresh clone of commit 6dc83a0, with an empty `HOME`, it took 17 minutes and ended with
 `ci: 7 passed, 0 failed`.
 
 | target | what it does |
