@@ -99,7 +99,7 @@ The test command, which CI runs, is
 It runs the sign-off command on the sources, bench, coverage and mutants, the flow through
 placement, the early sign-off run on the placed database, the floorplan, crossing bounds and
 power grid checks and the clock mux check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit 6dc83a0, with an empty `HOME`, it took 17 minutes and ended with
+fresh clone of commit edb3eb3, with an empty `HOME`, it took 15 minutes and ended with
 `ci: 7 passed, 0 failed`.
 
 | target | what it does |
