@@ -28,7 +28,7 @@ ROUTE_INPUTS = flow/route_prepare.tcl
 ECO_INPUTS = flow/eco_repair.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/final_prepare.tcl
 
-.PHONY: synth floorplan place cts route eco final signoff handoff ci-place report check-floorplan picture layout-picture clean FORCE ci model xcheck
+.PHONY: eco-tree synth floorplan place cts route eco final signoff handoff ci-place report check-floorplan picture layout-picture clean FORCE ci model xcheck
 
 synth: $(WORK)/stage/synth
 floorplan: $(WORK)/stage/floorplan
@@ -110,48 +110,76 @@ $(WORK)/stage/final: $(WORK)/stage/eco $(WORK)/hash/final
 	$(ORFS) do-gds
 	touch $@
 
-# Hand-off views of the layout that sign-off reads: GDS, LEF, Liberty by mode and corner,
-# netlist, SPEF and stand-alone SDC, with the clock report and the clock mux simulation.
-# Every step runs even after a failure.
+# Release 1.0.1's layout, built by the frozen scripts, and release 1.1's, which is that
+# routed database with the functional ECO of eco/hold_config.patch
 SIGNOFF_WORK = build/flow_be
 SIGNOFF_RESULTS = $(SIGNOFF_WORK)/results/asap7/tpa_top/base
+ECO_WORK = build/eco/flow
+ECO_RESULTS = $(ECO_WORK)/results/asap7/tpa_top/base
+include flow/eco_functional.mk
+
+# Hand-off views of the released layout: GDS, LEF, Liberty by mode and corner, netlist, SPEF
+# and stand-alone SDC, with the clock report and the clock mux simulation.
+# Every step runs even after a failure.
 HANDOFF = build/handoff
 handoff:
-	$(MAKE) final WORK=$(SIGNOFF_WORK)
+	$(MAKE) eco-final
 	status=0; \
-	bash flow/handoff.sh $(SIGNOFF_RESULTS) $(HANDOFF) || status=1; \
+	bash flow/handoff.sh $(ECO_RESULTS) $(HANDOFF) || status=1; \
 	mkdir -p $(HANDOFF)/reports; \
 	tclsh tests/clock_report.tcl -report $(HANDOFF)/reports/clock_report.rpt \
-	  $(SIGNOFF_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.spef || status=1; \
-	bash tests/clock_mux_netlist.sh $(SIGNOFF_RESULTS)/6_final.odb build/own_checks/clock_mux_netlist || status=1; \
+	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
+	bash tests/clock_mux_netlist.sh $(ECO_RESULTS)/6_final.odb build/own_checks/clock_mux_netlist || status=1; \
 	cp build/own_checks/clock_mux_netlist/clock_mux.rpt $(HANDOFF)/reports/clock_mux.rpt || status=1; \
 	exit $$status
 
-# The flow to GDS, the hand-off views, sign-off and the project's own checks. Sign-off reads
-# the results of this build folder, as signoff/tpa_top.toml names them, and holds the
-# committed views under handoff/ equal to the built ones. Every check runs even after a failure.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
+# The flow to GDS, the ECO, the hand-off views, sign-off of both layouts and the project's own
+# checks on the released one. signoff/tpa_top.toml judges release 1.0.1's layout and
+# signoff/tpa_top_eco.toml release 1.1's, which holds the committed views under handoff/ equal
+# to the built ones. signoff/tpa_top_eco_synth.toml compares the resynthesized netlist with the
+# RTL. Every check runs even after a failure.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures. The two sign-off runs
+# share the cores, one after the other when they record.
+SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 signoff:
 	$(MAKE) final WORK=$(SIGNOFF_WORK)
+	$(MAKE) eco-tree
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/tpa_top.toml --out build/signoff -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	bash tests/xcheck.sh $(SIGNOFF_RESULTS)/1_2_yosys.v || status=1; \
-	bash tests/scan_shift.sh $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
-	openroad -no_splash -no_init -exit -python tests/vt_share.py $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/tpa_top.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > build/signoff.log 2>&1 & frozen=$$!; \
+	case "$(SIGNOFF_ARGS)" in *--record*) wait $$frozen || status=1; frozen=;; esac; \
+	signoff run signoff/tpa_top_eco.toml --out build/signoff_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > build/signoff_eco.log 2>&1 & released=$$!; \
+	if [ -n "$$frozen" ]; then wait $$frozen || status=1; fi; \
+	wait $$released || status=1; \
+	cat build/signoff.log build/signoff_eco.log; \
+	signoff run signoff/tpa_top_eco_synth.toml --only rtl --out build/signoff_eco_synth -j $(SIGNOFF_JOBS) || status=1; \
+	bash tests/xcheck.sh $(ECO_RESULTS)/1_2_yosys.v || status=1; \
+	bash tests/scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	openroad -no_splash -no_init -exit -python tests/vt_share.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	openroad -no_splash -no_init -exit -python flow/check_floorplan.py \
 	  --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb \
-	  --rtlil $(SIGNOFF_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  --rtlil $(ECO_SYNTH)/results/asap7/tpa_top/base/1_1_yosys_canonicalize.rtlil \
 	  --config flow/config.mk \
-	  $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
-	tclsh tests/crossing_bounds.tcl $(SIGNOFF_RESULTS)/1_2_yosys.v || status=1; \
-	openroad -no_splash -no_init -exit -python tests/grid_check.py $(SIGNOFF_RESULTS)/6_final.odb signoff/tpa_top.power.toml || status=1; \
+	  $(ECO_RESULTS)/6_final.odb || status=1; \
+	tclsh tests/crossing_bounds.tcl $(ECO_RESULTS)/1_2_yosys.v || status=1; \
+	openroad -no_splash -no_init -exit -python tests/grid_check.py $(ECO_RESULTS)/6_final.odb signoff/tpa_top.power.toml || status=1; \
 	bash tests/clock_mux.sh || status=1; \
-	bash tests/capacity_offsets.sh build/signoff/bench/obj/bench || status=1; \
-	tclsh tests/liberty_check.tcl -lib $(HANDOFF)/lib -results $(SIGNOFF_RESULTS) || status=1; \
-	openroad -no_splash -no_init -threads 2 -exit -python tests/path_report.py build/signoff $(SIGNOFF_RESULTS) \
+	bash tests/capacity_offsets.sh build/signoff_eco/bench/obj/bench || status=1; \
+	tclsh tests/liberty_check.tcl -lib $(HANDOFF)/lib -results $(ECO_RESULTS) || status=1; \
+	openroad -no_splash -no_init -threads 2 -exit -python tests/path_report.py build/signoff_eco $(ECO_RESULTS) \
 	  > build/path_report.rst || status=1; \
 	exit $$status
+
+# Release 1.1 functional ECO: the patched copy of the RTL and bench that its sign-off reads
+ECO_TREE = build/eco/tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/tests
+	cp -r rtl tb $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < eco/hold_config.patch
 
 # CI: through global placement
 ci-place: $(WORK)/stage/floorplan

@@ -4,7 +4,9 @@ Sieradz-TPA design review
 
 The specification was reviewed before any design work by working concrete cases through
 it, and it was changed for every fault shown. Rows 1 to 10 are the first review. Rows 11
-to 14 are a second review of the credit, reset and drop rules, made the same way. Runs of
+to 14 are a second review of the credit, reset and drop rules, made the same way. Row 16 is
+the fault that the functional ECO of release 1.1 mends, and rows 17 to 22 are the review of
+that change, made on the requirements, the specification and the change alone. Runs of
 the testbench are named by their ``+test`` value, and checks of the sign-off command by
 their names. A row marked as a sign-off check is judged on a synthesized or placed design,
 so it is covered by a later run of the flow and not by the testbench.
@@ -163,3 +165,69 @@ so it is covered by a later run of the flow and not by the testbench.
        freeze, on the failing capacity test.
      - capacity run, mix A after mix B and from full buffers at 500 beats per 1,000 core
        cycles or more, and the offset sweep ``tests/capacity_offsets.sh``
+   * - 16
+     - After a core reset alone the core ran on the reset values of ``CONTROL`` and
+       ``HOP_ID`` for up to 20 ring_clk cycles while our 64 grants had already left. A far
+       end that sent at once had its packets checked against HopID 1 and dropped, a TLP
+       taken on ``pcie_in`` left with HopID 1 once far-end credits arrived, and an L1
+       request was judged against ``l1_enable`` 1. Release 1.0.1 made the far end wait
+       200 ns instead.
+     - serious
+     - Functional ECO on release 1.0.1's layout. The flag ``cfg_loaded``, set when the core
+       sees the second status request after the crossing leaves reset, holds the grant
+       counter, the start of tunneled packets and the L1 machine after a core reset. The
+       far end's wait is dropped.
+     - core_reset run of the patched bench, core reset alone in mid-traffic with written
+       HopIDs, a far end that sends as soon as it holds credits and TLPs offered from the
+       first cycle that ``pcie_in`` accepts; it fails on release 1.0.1's RTL (fault
+       ``tests/cases/eco_frozen_rtl.patch``)
+   * - 17
+     - Present in release 1.0.1. The far end leaves its path reset with us, as the
+       integration notes allowed, and grants 64 credits in its first cycle. Our USB4 side
+       leaves reset at usb_clk edge 2 or 3 and ignores the grant, the far end counts the
+       credits as ours, and nothing ever leaves on ``usb_out``.
+     - serious
+     - Integration rule: the far end sends its first grant after a reset only once
+       ``usb_in_ready`` has risen or our first grant has arrived. No RTL change.
+     - core_reset and resets runs of the patched bench, whose far-end model grants as soon
+       as ``usb_in_ready`` rises and asserts that it never grants earlier
+   * - 18
+     - The port table still gave edge 5 for the first grant after a core reset, did not
+       name ``ring_rst_n`` as holding it, and the integration notes still said that our
+       first grants leave within a few usb_clk cycles.
+     - moderate
+     - The table gives the first grant after a core reset as a window after the later
+       release of ``core_rst_n`` and ``ring_rst_n``, and the integration notes say when the
+       tunnel starts and that a ring reset in the wait holds it.
+     - core_reset run of the patched bench, first grant checked against the window in full
+       and reduced mode
+   * - 19
+     - A USB4 reset from 20 to 70 ns after a core release delays the first grant to
+       88.5 ns in full mode, past the stated 78.4 ns.
+     - minor
+     - The first grant comes at the later of the configuration bound and edge 5 after the
+       release of ``usb_rst_n``.
+     - core_reset run of the patched bench, USB4 reset inside the wait
+   * - 20
+     - The bound left out the third edge that the ring end's reset synchronizer may take,
+       and rounded 78.45 and 91.25 ns down.
+     - minor
+     - Edges given as 2 or 3 and 6 or 7, and the bound as 78.5 and 91.3 ns.
+     - core_reset run of the patched bench, first grant at three ring_clk phases in each
+       mode
+   * - 21
+     - With both resets low, the ring released first and ``HOP_ID`` written before the core
+       is released, the reload carries the written words, while the change said the core
+       would hold the reset values.
+     - minor
+     - The core's copy is what the ring registers hold when the crossing leaves reset.
+     - core_reset run of the patched bench, both resets with the ring released first and a
+       write before the core's release
+   * - 22
+     - A ring reset inside the wait after a core release leaves the core with the reset
+       values or the written ones, depending on an internal event that no port shows.
+     - minor
+     - The interface document gives the boundary in ring_clk edges and core_clk cycles,
+       and firmware writes both registers again after any ring reset.
+     - core_reset run of the patched bench, ring reset before ring edge 3 and well after
+       edge 4 of the wait

@@ -16,22 +16,33 @@ A core or USB4 reset loses the state of the credit exchange. Our transmit credit
 and we grant the far end afresh, while the far end would still count the credits of the
 old exchange. So ``core_rst_n`` and ``usb_rst_n`` must each come with a reset of the path
 at the far end. The two resets must overlap, and the far end must leave its path reset no
-later than we leave ours, because our first grants leave within a few usb_clk cycles of
-our release and a far end that is still in reset would lose them. Tunneled packets and
-grants of the old path that are still in the transport layer must be discarded by that
-path reset.
+later than we leave ours, because our first grants leave 5 usb_clk edges after a USB4
+release and a far end that is still in reset would lose them. Tunneled packets and grants
+of the old path that are still in the transport layer must be discarded by that path reset.
+
+The far end must not send us a grant before our USB4 side is out of reset, because we ignore
+grants until then and the far end would count them as ours. Our USB4 side is out of reset
+once ``usb_in_ready`` has risen or our first grant has arrived, so the far end sends its
+first grant after the reset only after one of the two.
 
 ``pcie_rst_n`` goes with the reset of the controller's data-link layer. Whole packets in
 both buffers survive it. The packet being received on ``pcie_in`` is lost, and so is what
 has already left the receive buffer toward ``pcie_out``, at most 14 beats as the
 specification derives. ``ring_rst_n`` can be used alone at any time. It returns the
-registers to their reset values but leaves the tunnel running with its last configuration.
+registers to their reset values but leaves the tunnel running with its last configuration,
+so firmware must write ``CONTROL`` and ``HOP_ID`` again after a ring reset. A ring reset
+that overlaps the wait after a core reset holds the tunnel until the ring is released.
 
-After a core reset alone the ring side sends the configuration it holds to the core again,
-within 20 ring_clk cycles (200 ns) of the release. Until then the core uses the reset values
-of ``CONTROL`` and ``HOP_ID``, so a tunneled packet that arrives in that window is checked
-against the default HopID and dropped. The far end must therefore wait 200 ns after leaving
-its path reset before it sends, although our first grants may reach it earlier.
+After a core reset the ring side sends the configuration it holds to the core again, and
+the tunnel waits for it. We grant no credit and send no tunneled packet until the written
+``CONTROL`` and ``HOP_ID`` are back in effect, so the far end can send as soon as it holds
+our credits and nothing is checked against a default HopID. The first grant leaves 50 ns to
+78.5 ns after the release in full mode and up to 91.3 ns in reduced mode. The far end's
+200 ns wait of release 1.0.1 is no longer needed. The controller can send on ``pcie_in`` as
+soon as it accepts, and those packets wait in the transmit buffer. The wait needs
+``ring_clk`` running and ``ring_rst_n`` released, because the core learns that the
+configuration has landed through the ring side. If ``ring_rst_n`` is released after
+``core_rst_n``, the tunnel starts only after the ring's release, with the reset values.
 
 Every reset is asynchronous and is released through the block's own synchronizers. Hold
 each one low for at least two cycles of the slowest clock it reaches (20 ns for

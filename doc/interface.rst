@@ -395,8 +395,9 @@ The credits of a dropped packet leave at most one per core cycle, and all of the
 held back to be batched. The count of one grant is the sum of the credits freed since the
 previous grant.
 
-After a core reset we grant all 64 credits, and after a USB4 reset alone we grant the
-receive slots that are free when the core end leaves reset. Our grant counter takes one
+After a core reset we grant all 64 credits once the core holds the ring's configuration,
+and after a USB4 reset alone we grant the receive slots that are free when the core end
+leaves reset. Our grant counter takes one
 step per core cycle, so such a first grant is spread over several usb_clk cycles. In full
 mode the 64 credits after a core reset come as one grant of the steps taken by then,
 followed by grants of 3 or 4 in consecutive cycles, and in reduced mode of 6 or 7. The
@@ -557,9 +558,15 @@ segments of a packet.
 
 After a core reset the core starts with the reset values of both registers, and the ring
 side then sends the words that they hold again, so the last values written are back in
-effect without a ring write. They are in effect at most 20 ring_clk cycles (200 ns) after
-``core_rst_n`` is released, or after ``ring_rst_n`` if both were low and it is released
-later, in which case the held words are the reset values. A ring reset alone returns both registers to their reset values as read on the
+effect without a ring write. The tunnel waits for them. It grants no credit, sends no
+tunneled packet and takes no L1 request before they are in effect, so no packet is checked
+against the reset values or sent with them. If ``ring_rst_n`` is also low and is released
+later, the tunnel waits for that release and runs on what the ring holds then. The first
+grant marks the end of the wait, within the bound under *Resets at the ports*. A ring reset
+that falls inside the wait leaves the core with the reset values if it comes before ring_clk
+edge 3 after the core's release, and with the written values if it comes more than 4
+core_clk cycles after edge 4. Either can happen in between. As after any ring reset, the
+ring then reads the reset values, and firmware must write both registers again. A ring reset alone returns both registers to their reset values as read on the
 ring, while the core keeps the configuration it had and sees no update.
 
 ``FRAMING_ERRORS`` counts every DW that is a framing error. ``RX_DROPS`` counts every
@@ -612,8 +619,9 @@ those clocks running, and every clock must run when a reset is released.
 No port accepts a transfer while the logic behind it is in reset. Ready and valid outputs
 fall at the first edge of the port's clock after the reset is asserted, and a beat that
 moves at that edge is lost. After the last of the resets that hold a port is released, the
-port comes back at fixed edges of its own clock. The first rising edge after the release is
-edge 1.
+port comes back at fixed edges of its own clock, except for the first grant after a core
+reset, which waits for the configuration and is given as a time. The first rising edge after
+the release is edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +640,12 @@ edge 1.
      - 6
      - a beat offered by then moves at edge 7
    * - ``usb_credit_out_valid``
-     - ``usb_rst_n``, ``core_rst_n``
+     - ``usb_rst_n``
      - 5, if a receive slot is free
+     - the first grant, in that cycle
+   * - ``usb_credit_out_valid``
+     - ``core_rst_n``, with ``ring_rst_n`` when it is released later
+     - 50 ns to 78.5 ns after the later release (full), 50 ns to 91.3 ns (reduced)
      - the first grant, in that cycle
    * - ring node
      - ``ring_rst_n``
@@ -646,10 +658,17 @@ edge 4, the port notes the FIFO's first ready at edge 5 and raises ``pcie_in_rea
 edge 6. ``usb_in_ready`` follows the same steps. The core end leaves reset two core cycles
 after the release, before the link end first samples it at its edge 3, so the figures hold
 at every phase of the clocks in every mode, and also with the link clocks at the core
-clock's frequency. The first grant needs the core's grant counter to have stepped before
-the USB4 end's edge 3, which takes four core cycles after the release. That holds in full
-and reduced mode. With usb_clk as fast as the core clock, as in the capacity run, the first
-grant comes at edge 6 or 7 instead.
+clock's frequency. After a USB4 reset alone, the first grant needs the core's grant counter
+to have stepped before the USB4 end's edge 3, which takes four core cycles after the
+release. That holds in full and reduced mode. With usb_clk as fast as the core clock, as in
+the capacity run, the first grant comes at edge 6 or 7 instead.
+
+After a core reset the first grant waits for the configuration, which takes 6 or 7 ring_clk
+edges and up to 6 core_clk cycles after the later release of ``core_rst_n`` and
+``ring_rst_n``, and then up to 4 usb_clk cycles to the port. The specification's
+*Configuration after a core reset* counts the edges. A USB4 reset that overlaps this wait
+can only delay the grant, which then comes at the later of the two times, the one above and
+edge 5 after the release of ``usb_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -681,11 +700,11 @@ grant comes at edge 6 or 7 instead.
    * - ``core_rst_n``
      - every stream valid and ready, ``pcie_pm_l1_ack``, ``pcie_pm_exit``,
        ``usb_credit_out_valid``
-     - Both buffers are emptied and every packet in flight is lost. After the reset we
-       grant 64 credits and wait for the far end's grants. The counters restart at 0. The
-       core starts with the reset values of ``CONTROL`` and ``HOP_ID`` and takes up the
-       written values again within the bound under *Registers*. No link-state packet is
-       sent. The ring node keeps answering.
+     - Both buffers are emptied and every packet in flight is lost. The counters restart
+       at 0. The core takes up the written values of ``CONTROL`` and ``HOP_ID`` again, and
+       only then grants 64 credits, starts tunneled packets and takes an L1 request.
+       ``pcie_in`` accepts from edge 6, and what it takes waits in the transmit buffer.
+       No link-state packet is sent. The ring node keeps answering.
    * - ``ring_rst_n``
      - ``ring_out_valid``
      - Flits in the node are lost, and so are flits that arrive at the first two ring_clk

@@ -626,7 +626,9 @@ that comes after the request but before the enter-L1 packet is committed follows
 for a withdrawn request, so the enter-L1 packet and then the exit-L1 packet go out. A
 request that is still high after the reset is a new request. No reset sends any other
 link-state packet. A PCIe reset in L0 sends none, and a core reset clears the link state
-without a packet, since the far end resets its path with it.
+without a packet, since the far end resets its path with it. After a core reset a request
+is taken only once the core holds the ring's configuration (*Configuration after a core
+reset*), so it is judged against the written ``l1_enable``.
 
 On the receive side, an enter-L1 packet from the far end sets ``remote_l1`` and an
 exit-L1 packet clears it. An exit-L1 packet that arrives while our side is in L1 also
@@ -892,12 +894,12 @@ The table below gives the effect of each reset alone.
    * - ``core_rst_n``
      - Resets the whole tunnel. Everything that the two resets above reset, both
        buffers and all credit counts are cleared, and both ports hold valid and ready
-       low until every end is out of reset. The receive side then grants all 64
-       credits. The counters restart at 0. The core's copy of ``CONTROL`` and ``HOP_ID``
-       starts from the reset values, and once both ends of the configuration crossing are
-       out of reset the ring side sends the held words again, as after a write, so the
-       written configuration is back in effect without a ring write within the bound
-       given in the interface document.
+       low until every end is out of reset. The counters restart at 0. The core's copy
+       of ``CONTROL`` and ``HOP_ID`` starts from the reset values, and once both ends of
+       the configuration crossing are out of reset the ring side sends the held words
+       again, as after a write. The tunnel grants no credit, starts no tunneled packet
+       and takes no L1 request until that copy has landed (*Configuration after a core
+       reset*). The receive side then grants all 64 credits.
    * - ``ring_rst_n``
      - Resets the ring node and the register defaults. The core keeps its last
        configuration, and it sees no configuration update, because the toggle crossing
@@ -907,6 +909,97 @@ The ring side sends the held words again because a core reset clears the core's 
 the registers keep what firmware wrote. A reload flips the update toggle once, and the core
 end takes it like any update. A ring reset alone resets the toggle at both ends, so the core
 sees no event.
+
+Configuration after a core reset
+--------------------------------
+
+After a core reset the tunnel waits until the core's copy of ``CONTROL`` and ``HOP_ID``
+equals the words that the ring holds. Until then no tunneled packet may be checked against
+the reset values or sent with them, and a far end that sends as soon as it holds our
+credits must lose nothing. Release 1.0.1 ran the tunnel on the reset values for up to 20
+ring_clk cycles and had the far end wait 200 ns instead.
+
+The core learns that the reload has landed from the status snapshot loop, which runs from
+the same crossing reset as the update toggle. When the ring end of the crossing leaves
+reset, the ring flips its reload, if it sends one, at the same edge as its first snapshot
+request. It sends the second request only after the core's acknowledge of the first has
+come back through the ring's synchronizer, three ring_clk edges later. So when the core sees
+the second request, the reload has already been taken. At that point the flag
+``cfg_loaded`` in ``tpa_registers`` is set. Only a core reset clears it, so a USB4, PCIe or
+ring reset alone leaves the tunnel exactly as in release 1.0.1.
+
+While ``cfg_loaded`` is low, the credit and link-state unit holds three things back.
+
+* The receive grant counter does not step, and the free slots are sampled again in the
+  cycle the flag is set, so all 64 credits are granted then, in the usual pattern.
+* ``tx_credit_ok`` stays low, so the encapsulator starts no tunneled packet. Grants from
+  the far end are counted as they arrive and none is lost.
+* The L1 machine stays in L0. A request from the controller waits and is judged against the
+  loaded ``l1_enable`` once the flag is set.
+
+The ports are not held. ``pcie_in_ready`` and ``usb_in_ready`` rise at the same edges as
+before. TLPs and DLLPs taken on ``pcie_in`` wait in the transmit buffer, which takes 64
+slots before ``pcie_in_ready`` falls, and leave with the written HopID. The far end holds
+none of our credits in the window, so it sends nothing, link-state packets included, since
+every tunneled packet spends a credit. A segment that arrives without a credit is a protocol
+error under the drop rules, as before.
+
+The first grant after a core reset leaves at most 6 ring_clk, 6 core_clk and 4 usb_clk
+cycles after the release of ``core_rst_n``, which is 78.5 ns in full mode and 91.3 ns in
+reduced mode, and never earlier than 50 ns after it. The count follows the edges below,
+with edge 1 the first rising ring_clk edge after the release. Where the ring end's reset
+synchronizer takes a third edge, every later ring edge moves by one, but then edge 1 came
+right at the release and the 6 ring cycles still hold.
+
+.. list-table:: From a core release to the first grant
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Step
+   * - ring_clk 2 or 3
+     - ``ring_core_rst_n`` is released.
+   * - ring_clk 3 or 4
+     - The reload, if any, and the first snapshot request flip.
+   * - within 4 core_clk
+     - The core's synchronizer takes the request and ``status_ack`` follows, before ring
+       edge 4.
+   * - ring_clk 5 or 6
+     - The ring's synchronizer has the acknowledge.
+   * - ring_clk 6 or 7
+     - The second request flips.
+   * - within 6 core_clk
+     - The core's synchronizer takes it (up to 3 edges), ``cfg_loaded`` is set, the grant
+       step is registered and the Gray grant counter steps.
+   * - within 4 usb_clk
+     - The USB4 end samples the step at its next edge or the one after, and raises
+       ``usb_credit_out_valid`` two edges later.
+
+When ``ring_rst_n`` is held low past the release of ``core_rst_n``, the tunnel waits for the
+ring. The crossing and the snapshot loop stay in reset while either end is, so the bound
+counts from the later of the two releases. The core has no other view of the ring, and it
+cannot tell a ring that will come out of reset with its reset values from one that kept
+written values, so it does not run on a guess. With the ring in reset the registers hold
+their reset values, which are then what the core takes. Waiting costs only the ring reset's
+own length, and firmware cannot configure the tunnel before the ring is out of reset anyway.
+
+Both resets together follow the same rule, and the core's copy equals what the ring
+registers hold when the crossing leaves reset. Whether the ring sends a reload then depends
+on the release order. If the ring is released first and firmware writes before the core is
+released, the reload carries the written words. Otherwise both sides hold the reset values.
+A core reset during a configuration write loses at most the write's update at the core end.
+The ring registers take the write, since their domain is not reset, and the reload carries
+it. A USB4 reset inside the window only delays the first grant, to edge 5 after its own
+release if that is later.
+
+A ring reset inside the window stops the snapshot loop, and the flag is set at the second
+request after the ring's release. What the core then holds depends on whether it had taken
+the reload. If ``ring_rst_n`` falls before ring edge 3 after the core's release, the core
+keeps the reset values. If it falls more than 4 core_clk cycles after ring edge 4, the core
+has taken the reload and keeps the written values, as after any ring reset alone, while the ring reads its reset
+values. In between either can happen. This is the one case in which the core's copy may
+differ from what the ring holds, and it is the ring reset's own rule, so firmware writes
+``CONTROL`` and ``HOP_ID`` again after any ring reset.
 
 A core or USB4 reset loses credit state, so it must come with a reset of the path at the
 far end. The integration notes state this, and the testbench's far-end model follows it.
@@ -1293,6 +1386,72 @@ fails after a third pass that still changes the layout, or when the routing leav
 antenna violation. The report ``5_2_eco.rpt`` gives each mode's slack before
 and after, the cells inserted, resized or moved, and the nets that were routed again.
 
+Functional ECO
+--------------
+
+Release 1.1 is release 1.0.1's routed database with the change of *Configuration after a
+core reset*, made without a new implementation. The frozen scripts still build release
+1.0.1's layout, and ``make eco-final`` (``flow/eco_functional.mk``) takes its ``6_final.odb``
+through the steps below. No tool computes a functional patch, so the patch is taken from a
+second synthesis.
+
+1. The patched RTL (``eco/hold_config.patch`` on a copy of ``rtl/``) is synthesized with the
+   frozen settings. Its netlist is the ECO's synthesized netlist for sign-off.
+2. ``flow/eco_functional_cones.py`` pairs the registers of the two netlists by name and
+   compares every register and macro input, first on random patterns and then by ABC's
+   ``cec``. Inputs that differ are the changed ones, and the stage stops when that list is not
+   the one it expects.
+3. ``flow/eco_functional.tcl`` copies the fan-in cones of the changed inputs from the new
+   netlist into the database, back to register outputs, ports and macro outputs, reconnects
+   each changed input, removes every gate that no longer drives anything, and adds the new
+   flop. It places the new cells with every start cell locked, fills the gaps again with the
+   flow's filler placement, and gives the changed nets global routes.
+4. ``flow/eco_functional_route.tcl`` destroys the wires of the nets whose pins changed and
+   routes them in detail. A pin without an access point (DRT-1231) stops the router, and
+   the nets on such pins lose their wires too before the next attempt, three at most.
+5. The timing rounds of the post-route ECO run in every mode, and then the final report, the
+   extraction and the GDS.
+
+Synthesis moves the change further than the RTL diff suggests. The patch changes the next
+state of ``cfg_loaded`` (new), ``grant_step``, ``regrant``, ``tx_credit_ok`` and the two bits
+of ``link_state``. Synthesis recodes ``link_state`` into four flops and one unnamed flop, and
+``pm_ack_level`` shares their next-state logic, so the changed flops in the netlist are
+``link_state[0]``, ``link_state[2]``, the unnamed ``_74572_`` and ``pm_ack_level``. The two
+syntheses also build 23 of the 27 write-data inputs of the receive descriptor macro
+differently, although the buffer manager did not change. We copy those cones as well, so
+that every register and macro input of the ECO netlist equals the new synthesis, which the
+sign-off equivalence check compares it with. We expect that the two versions differ only in
+queue states that the design never reaches, but this was not proved. The other 21,778 inputs
+were proved equal.
+
+The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this comparison.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure of the frozen check
+     - Target
+     - Derived from
+   * - ``cells_moved``
+     - 0
+     - every start cell locked during placement
+   * - ``cells_added``
+     - 376
+     - 375 cells of the copied cones and the new flop, and no repair
+   * - ``cells_removed``
+     - 50
+     - 48 gates and 2 hold buffers that drove only the replaced inputs
+   * - ``nets_rerouted``
+     - 661
+     - 376 new nets, 234 nets whose pins changed and 50 removed ones, and the net that the
+       router named in DRT-1231
+
+The new flop is an ``SDFHx1_ASAP7_75t_L`` on the core_clk leaf net of its nearest flops and
+joins chain 3 behind ``u_encapsulator.queue[607]``, which grows from 602 to 603 flops. The
+ring side's toggle synchronizers and the status loop are unchanged, so the new flop adds no
+crossing. Run eco-2 records the run.
+
 Cell count and FIFO depth
 =========================
 
@@ -1418,9 +1577,9 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
        bounds of *Packets lost to a reset* go missing (also with each output stalled when
        its side resets), and the credit balance at the end. A PCIe reset in L1 must send
        exactly one exit-L1 packet, and no other reset any link-state packet. After a core
-       reset following an odd number of configuration writes, the far end holds back until
-       the reload bound has passed, and the written HopIDs and ``l1_enable`` at 0 must
-       then be in effect. After a ring reset the core must keep them. It includes the USB4
+       reset following an odd number of configuration writes, the written HopIDs and
+       ``l1_enable`` at 0 must be in effect for every packet (in release 1.0.1's bench the
+       far end first holds back for 200 ns). After a ring reset the core must keep them. It includes the USB4
        reset with 40 one-slot packets held.
    * - rate_switch
      - Both rate selects switched together, full to reduced and back, with both links
@@ -1445,6 +1604,29 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
      - Reads and writes of every register, back-to-back flits, forwarding of flits for
        other nodes and of answers, writes to read-only and unused addresses, and counter
        reads against the traffic sent.
+   * - core_reset
+     - The wait after a core reset (*Configuration after a core reset*), with ``HOP_ID`` and
+       ``CONTROL`` written to values other than their reset values. A core reset alone in
+       mid-traffic in full and reduced mode at three ring_clk phases, with the far end
+       sending as soon as it holds credits and ``pcie_in`` offered from its first cycle.
+       Every packet must arrive with the written HopIDs and the drop and error counters
+       stay 0. Also an L1 request in the wait with ``l1_enable`` written 0 and 1, a core
+       reset at seven points around a configuration write, ``ring_rst_n`` held 1 us past the
+       core's release, both resets released together and 25 ns apart in each order, a
+       USB4 reset inside the wait, the ring released first with a write before the core's
+       release, and a ring reset inside the wait before ring edge 3 and well after edge 4.
+       After every core reset, power-on included, the first grant must come inside its
+       window after the later release of ``core_rst_n`` and ``ring_rst_n``, no grant while
+       ``ring_rst_n`` is low, nothing on ``usb_out`` and ``pcie_pm_l1_ack`` low before the
+       earliest grant, and the grants of 3 or 4 (full) or 6 or 7 (reduced) after it.
+
+The bench of release 1.1 is the one under ``tb/`` with the patch ``eco/hold_config.patch``,
+which adds the core_reset run and changes the resets run in three places. The far end no
+longer holds back after a core reset, the edge-5 rule for the first grant applies after a
+USB4 reset alone, and in full mode a segment sent at edge 7 after a core reset, before the
+far end holds a credit, must be dropped and counted as a protocol error. The far-end model
+grants as soon as ``usb_in_ready`` rises and asserts that it never grants earlier. The bench
+under ``tb/`` stays as release 1.0.1 signed it off.
 
 At the ports, the credits run checks that each packet's credits come back on
 ``usb_credit_out`` within 6 core cycles and 4 usb_clk cycles after the packet's final

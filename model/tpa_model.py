@@ -2,6 +2,7 @@
 """Reference model of the tunnel adapter's packet path, credits and error rules."""
 
 import argparse
+import math
 import random
 import sys
 
@@ -35,7 +36,19 @@ USB_OUTPUT_LOSS_BEATS = FIFO_DEPTH + 10
 PCIE_OUTPUT_LOSS_BEATS = FIFO_DEPTH + 6
 INPUT_LOSS_BEATS = FIFO_DEPTH + 12
 
+# Release 1.0.1 ran the tunnel on the reset values until the reload landed, within this bound. Its
+# testbench still reads it.
 CONFIG_RELOAD_RING_CYCLES = 20
+
+# First grant after a core reset, counted from the later release of core_rst_n and ring_rst_n. The
+# second status request flips at ring_clk edge 6 (7 when the reset synchronizer takes a third edge,
+# and edge 1 then came at the release), the core's synchronizer, cfg_loaded, the grant step and the
+# Gray counter take 6 core cycles, and the USB4 end samples the step and raises valid within 4
+# usb_clk cycles. Edge 6 comes five ring periods after edge 1, which is after the release.
+CORE_RESET_GRANT_RING_CYCLES = 6
+CORE_RESET_GRANT_CORE_CYCLES = 3 + 1 + 2
+CORE_RESET_GRANT_USB_CYCLES = 2 + 2
+CORE_RESET_GRANT_EARLIEST_RING_CYCLES = CORE_RESET_GRANT_RING_CYCLES - 1
 
 # A DLLP alone is half a payload beat and takes a write and a read of the single-port descriptor
 # macro, so a buffer moves one DLLP per two core cycles
@@ -476,6 +489,7 @@ class Configuration:
         self.ring = dict(self.RESET)
         self.core = dict(self.RESET)
         self.core_updates = 0
+        self.loaded = True
 
     def write(self, name, value):
         self.ring[name] = value & self.MASK[name]
@@ -486,13 +500,25 @@ class Configuration:
         self.core_updates += 1
 
     def core_reset(self):
-        """The core restarts with the reset values, and the ring side sends the held words again."""
+        """The core restarts with the reset values and waits for the words that the ring holds."""
         self.core = dict(self.RESET)
+        self.loaded = False
+
+    def load(self):
+        """The second status request after both ends left reset: the core's copy equals the ring's words."""
         self.update()
+        self.loaded = True
 
     def ring_reset(self):
         """The ring registers return to their defaults, and the core sees no update."""
         self.ring = dict(self.RESET)
+
+
+def core_reset_grant_window(ring_ns, core_ns, usb_ns):
+    """Earliest and latest first grant after the later release of core_rst_n and ring_rst_n."""
+    latest = (CORE_RESET_GRANT_RING_CYCLES * ring_ns + CORE_RESET_GRANT_CORE_CYCLES * core_ns +
+              CORE_RESET_GRANT_USB_CYCLES * usb_ns)
+    return CORE_RESET_GRANT_EARLIEST_RING_CYCLES * ring_ns, latest
 
 
 # Packets lost to a reset
@@ -664,6 +690,10 @@ def write_vectors(path, seed):
              f"localparam int PCIE_OUTPUT_LOSS_BEATS = {PCIE_OUTPUT_LOSS_BEATS};",
              f"localparam int INPUT_LOSS_BEATS = {INPUT_LOSS_BEATS};",
              f"localparam int CONFIG_RELOAD_RING_CYCLES = {CONFIG_RELOAD_RING_CYCLES};",
+             f"localparam int CORE_RESET_GRANT_RING_CYCLES = {CORE_RESET_GRANT_RING_CYCLES};",
+             f"localparam int CORE_RESET_GRANT_CORE_CYCLES = {CORE_RESET_GRANT_CORE_CYCLES};",
+             f"localparam int CORE_RESET_GRANT_USB_CYCLES = {CORE_RESET_GRANT_USB_CYCLES};",
+             f"localparam int CORE_RESET_GRANT_EARLIEST_RING_CYCLES = {CORE_RESET_GRANT_EARLIEST_RING_CYCLES};",
              "// Capacity of DLLPs alone",
              f"localparam int DLLP_BEATS_PER_1000_CYCLES = {DLLP_BEATS_PER_1000_CYCLES};",
              ""]
@@ -882,11 +912,30 @@ def self_test(seed):
     config.write("HOP_ID", 0xFFFF_FFFF)
     config.write("CONTROL", 0)
     config.core_reset()
-    test.expect(config.core == {"CONTROL": 0, "HOP_ID": 0x07FF_07FF}, "core reset reloads the held words")
+    test.expect(not config.loaded and config.core == Configuration.RESET, "core reset waits with the reset values")
+    config.load()
+    test.expect(config.loaded and config.core == {"CONTROL": 0, "HOP_ID": 0x07FF_07FF},
+                "core reset reloads the held words")
     updates = config.core_updates
     config.ring_reset()
     test.expect(config.ring == Configuration.RESET and config.core == {"CONTROL": 0, "HOP_ID": 0x07FF_07FF}
                 and config.core_updates == updates, "ring reset changes only the ring registers")
+
+    # A ring reset held past the core's release leaves the reset values to load
+    held = Configuration()
+    held.write("HOP_ID", 0x0155_02AA)
+    held.write("CONTROL", 0)
+    held.ring_reset()
+    test.expect(held.core == {"CONTROL": 0, "HOP_ID": 0x0155_02AA}, "ring reset alone keeps the core's words")
+    held.core_reset()
+    held.load()
+    test.expect(held.core == Configuration.RESET, "core reset under a ring reset loads the reset values")
+
+    # First grant after a core reset, the specification's 50 ns to 78.5 ns and 91.3 ns rounded up
+    earliest, latest = core_reset_grant_window(10.0, 0.941, 3.2)
+    test.expect(earliest == 50.0 and math.ceil(latest * 10) == 785, f"first grant in full mode by {latest:.3f} ns")
+    earliest, latest = core_reset_grant_window(10.0, 0.941, 6.4)
+    test.expect(earliest == 50.0 and math.ceil(latest * 10) == 913, f"first grant in reduced mode by {latest:.3f} ns")
 
     # Loss windows of the output paths
     test.expect(loss_window([2] * 20, USB_OUTPUT_LOSS_BEATS) == 10, "ten DLLPs fit the USB4 output window")

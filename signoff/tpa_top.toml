@@ -1,3 +1,4 @@
+# Release 1.0.1: the layout that the frozen RTL and scripts build
 include = ["signoff/tpa_top.limits.toml", "signoff/tpa_top.power.toml"]
 design = "design.json"
 patience = 4
@@ -87,21 +88,3 @@ reason = "configuration words held on the ring side and copied into the core whe
 scheme = "qualified"
 from = ["u_registers.core_snapshot"]
 reason = "status snapshot held in the core while the synchronized request and acknowledge complete"
-
-# Hand-off views, committed under handoff/ and written by flow/handoff.sh into build/handoff
-
-[[rebuilt]]
-committed = "handoff/lef/*.lef"
-built = "build/handoff/lef/*.lef"
-
-[[rebuilt]]
-committed = "handoff/lib/*.lib"
-built = "build/handoff/lib/*.lib"
-
-[[rebuilt]]
-committed = "handoff/sdc/*.sdc"
-built = "build/handoff/sdc/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/reports/*.rpt"
-built = "build/handoff/reports/*.rpt"

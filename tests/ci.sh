@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks run on every landing: sign-off of the sources and bench, the flow through placement,
-# the early sign-off run on the placed database, and the floorplan, crossing and grid checks.
+# Checks run on every landing: sign-off of the sources and bench and of the ECO's patched copy,
+# the flow through placement, the early sign-off run on the placed database, and the floorplan,
+# crossing and grid checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,6 +24,8 @@ step() {
 
 step "sign-off of sources, bench, mutants and coverage" \
   signoff run signoff/tpa_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci -j 8
+step "sign-off of the ECO copy's sources and bench" \
+  bash -c "make eco-tree && signoff run signoff/tpa_top_eco.toml --only lock,design,bench --out build/signoff_ci_eco -j 8"
 step "flow through placement" make place
 step "early sign-off on the placed database" \
   signoff run signoff/tpa_top.toml --early "$results/3_place.odb" --out build/signoff_early -j 8

@@ -5384,5 +5384,9 @@ localparam int USB_OUTPUT_LOSS_BEATS = 18;
 localparam int PCIE_OUTPUT_LOSS_BEATS = 14;
 localparam int INPUT_LOSS_BEATS = 20;
 localparam int CONFIG_RELOAD_RING_CYCLES = 20;
+localparam int CORE_RESET_GRANT_RING_CYCLES = 6;
+localparam int CORE_RESET_GRANT_CORE_CYCLES = 6;
+localparam int CORE_RESET_GRANT_USB_CYCLES = 4;
+localparam int CORE_RESET_GRANT_EARLIEST_RING_CYCLES = 5;
 // Capacity of DLLPs alone
 localparam int DLLP_BEATS_PER_1000_CYCLES = 250;

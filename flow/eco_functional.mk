@@ -1,0 +1,121 @@
+# Release 1.1 functional ECO on the routed database of release 1.0.1. The patched RTL is
+# synthesized with the frozen settings, the changed registers' cones are copied into the
+# database, the new cells are placed around locked start cells and only the nets whose pins
+# changed are routed again. Fill, the final report and the GDS follow as in the frozen flow.
+
+ECO_SYNTH = build/eco/synth
+ECO_OBJECTS = $(ECO_WORK)/objects/asap7/tpa_top/base
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/tpa_top/base
+ECO_LOGS = $(ECO_WORK)/logs/asap7/tpa_top/base
+ECO_START = $(SIGNOFF_RESULTS)/6_final.odb
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+
+# Registers and macro inputs whose next-state function differs between the two netlists, as
+# the proof in eco_functional_cones.py finds them; the stage stops when the list changes.
+# Synthesis recodes the two-bit link_state into flops link_state[0] to [3] and _74572_, so the
+# RTL's link_state[1:0] are link_state[0], link_state[2] and _74572_ here, and pm_ack_level
+# shares their next-state logic. The receive descriptor macro's write data differs as a function
+# of its queue flops although the buffer manager's RTL did not change, so it is copied as well
+# and every register input then equals the new synthesis.
+ECO_REGISTERS = u_registers.cfg_loaded u_credit_link.grant_step u_credit_link.regrant \
+  u_credit_link.tx_credit_ok u_credit_link.link_state[0] u_credit_link.link_state[2] _74572_ \
+  u_credit_link.pm_ack_level u_rx_buffer.u_descriptor_ram.u_macro
+
+# The stage keeps its own thread count, so that it repeats exactly whatever NUM_CORES is
+ECO_THREADS = 8
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_WORK) \
+  NUM_CORES=$(ECO_THREADS) \
+  MODE=full \
+  DONT_USE_CELLS="$(DONT_USE)"
+ECO_STAGE_ROUND = ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/5_2_eco.rpt ECO_CHANGED=$(CURDIR)/$(ECO_OBJECTS)/eco_changed \
+  ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb
+
+.PHONY: eco-final eco-stage eco-functional eco-functional-route eco-functional-timing eco-functional-finish
+
+# The stage runs again only when the content of its inputs or of its start database changes
+ECO_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv)) eco/hold_config.patch $(sort $(wildcard flow/eco_functional*)) flow/eco_repair.tcl \
+  flow/config.mk $(sort $(wildcard constraints/*.sdc))
+ECO_HASH = build/eco/stage/hash
+ECO_STAMP = build/eco/stage/final
+eco-final:
+	$(MAKE) final WORK=$(SIGNOFF_WORK)
+	$(MAKE) eco-tree
+	mkdir -p $(dir $(ECO_HASH))
+	{ sha256sum $(ECO_STAGE_INPUTS) $(SIGNOFF_RESULTS)/6_final.odb; echo "$(DONT_USE) $(ECO_THREADS)"; } > $(ECO_HASH).new
+	if cmp -s $(ECO_HASH).new $(ECO_HASH) && [ -f $(ECO_STAMP) ]; then \
+	  rm $(ECO_HASH).new; \
+	else \
+	  rm -f $(ECO_STAMP); \
+	  mv $(ECO_HASH).new $(ECO_HASH); \
+	  $(MAKE) eco-stage && touch $(ECO_STAMP); \
+	fi
+
+eco-stage:
+	$(MAKE) synth WORK=$(ECO_SYNTH) RTL_DIR=$(CURDIR)/$(ECO_TREE)/rtl
+	rm -rf $(ECO_WORK)
+	$(MAKE) eco-functional
+	$(MAKE) eco-functional-route
+	$(MAKE) eco-functional-timing
+	$(MAKE) eco-functional-finish
+
+# Cones, sweep, new flop and placement, with global routes of the changed nets
+eco-functional:
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(ECO_SYNTH)/results/asap7/tpa_top/base/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	python3 flow/eco_functional_cones.py --liberty $(ECO_LIBERTY) \
+	  --old $(SIGNOFF_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --expect $(ECO_REGISTERS) --work $(ECO_OBJECTS)/cones \
+	  --report $(ECO_REPORTS)/eco_cones.rpt --tcl $(ECO_OBJECTS)/eco_cones.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_2_eco_functional \
+	  ECO_INPUT=$(CURDIR)/$(ECO_START) ECO_CONES=$(CURDIR)/$(ECO_OBJECTS)/eco_cones.tcl \
+	  ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_NETS=$(CURDIR)/$(ECO_OBJECTS)/eco_nets.txt \
+	  ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional.rpt
+
+# Detailed routing of the nets without wires. A pin without an access point (DRT-1231) on a
+# net that kept its wires stops the router: that net loses its wires too and the router runs
+# again, three times at most.
+eco-functional-route:
+	: > $(ECO_OBJECTS)/eco_extra_nets.txt
+	for attempt in 1 2 3; do \
+	  if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional_route.tcl RUN_LOG_NAME_STEM=5_2_eco_functional_route_$$attempt \
+	    ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb \
+	    ECO_EXTRA_NETS=$(CURDIR)/$(ECO_OBJECTS)/eco_extra_nets.txt ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional_route.rpt \
+	    ECO_STEM=5_2_eco_functional_route_$$attempt; then \
+	    exit 0; \
+	  fi; \
+	  python3 flow/eco_functional_access.py $(ECO_LOGS)/5_2_eco_functional_route_$$attempt.log \
+	    $(ECO_OBJECTS)/eco_extra_nets.txt || exit 1; \
+	done; \
+	echo "detailed routing failed three times"; \
+	exit 1
+
+# Timing rounds of the post-route ECO stage in each mode; a round that repairs something is
+# routed like the functional change
+eco-functional-timing:
+	rm -f $(ECO_REPORTS)/5_2_eco.rpt
+	for mode in $(ECO_MODES); do \
+	  rm -f $(ECO_OBJECTS)/eco_changed; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$$mode \
+	    ECO_MODE=$$mode $(ECO_STAGE_ROUND) || exit 1; \
+	  if [ -f $(ECO_OBJECTS)/eco_changed ]; then \
+	    : > $(ECO_OBJECTS)/eco_extra_nets.txt; \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$${mode}_route \
+	      ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb \
+	      ECO_EXTRA_NETS=$(CURDIR)/$(ECO_OBJECTS)/eco_extra_nets.txt ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional_route.rpt \
+	      ECO_STEM=5_2_eco_$${mode}_route || exit 1; \
+	  fi; \
+	done
+
+# Fill is already in place, so the routed database is the flow's 5_route.odb
+eco-functional-finish:
+	cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(SIGNOFF_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	for file in 1_2_yosys.v 6_final.odb 6_final.gds 6_final.spef 6_final.v; do \
+	  test -s $(ECO_RESULTS)/$$file || { echo "missing $(ECO_RESULTS)/$$file"; exit 1; }; \
+	done

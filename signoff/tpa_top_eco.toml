@@ -1,0 +1,192 @@
+# Release 1.1: release 1.0.1's routed database with the functional ECO of eco/hold_config.patch
+include = ["signoff/tpa_top.limits.toml", "signoff/tpa_top.power.toml"]
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/flow/results/asap7/tpa_top/base/1_2_yosys.v"
+odb = "build/eco/flow/results/asap7/tpa_top/base/6_final.odb"
+gds = "build/eco/flow/results/asap7/tpa_top/base/6_final.gds"
+
+# Release 1.1 is a functional ECO on the routed database of release 1.0.1. The gates that
+# drove only the replaced register and macro inputs are removed, and the new flop is a new sink
+# of the core_clk tree. Fillers are not compared, so none is listed.
+[frozen]
+start = "build/flow_be/results/asap7/tpa_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_registers.cfg_loaded$_SDFFE_PN0P_",
+  "_72055_", "_72056_", "_72057_", "_72058_", "_72059_", "_72060_",
+  "_72061_", "_72062_", "_72063_", "_72064_", "_72065_", "_72066_",
+  "_72067_", "_72068_", "_72069_", "_72070_", "_72071_", "_72072_",
+  "_72073_", "_72074_", "_72075_", "_72076_", "_72192_", "_72193_",
+  "_72194_", "_72195_", "_72196_", "_72197_", "_72198_", "_72199_",
+  "_72200_", "_72201_", "_72202_", "_72204_", "_72205_", "_72687_",
+  "_72688_", "_72692_", "_72693_", "_72694_", "_72698_", "_74010_",
+  "_74011_", "_74012_", "_74013_", "_74014_", "_74015_", "_74016_",
+  "hold10967", "hold10968",
+]
+reason = "the functional ECO of release 1.1 adds the flop u_registers.cfg_loaded on a core_clk leaf net and removes the 50 gates that drove only the replaced inputs of the changed registers and of the receive descriptor macro"
+
+# Targets of the ECO, derived from the patch in the specification's *Functional ECO*: no start
+# cell moves, the 375 cells of the copied cones and the new flop are added, the 50 gates that
+# drove only the replaced inputs are removed, and only the 660 nets that the patch touches and
+# the one that the router named in DRT-1231 are routed again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 376
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 661
+
+[[mode]]
+name = "full"
+sdc = ["constraints/tpa_top_full.sdc"]
+
+[[mode]]
+name = "reduced"
+sdc = ["constraints/tpa_top_reduced.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpa_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+# Scan flops are swapped in at the floorplan and stitched in placement order after the first
+# global placement, so the synthesized netlist has neither
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after the first global placement"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
+reason = "each domain reset asserts asynchronously and is released through a two-stage reset synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcie_rx_fifo.write_gray", "u_pcie_rx_fifo.write_full_gray", "u_pcie_rx_fifo.read_gray", "u_pcie_tx_fifo.write_gray", "u_pcie_tx_fifo.write_full_gray", "u_pcie_tx_fifo.read_gray", "u_usb_rx_fifo.write_gray", "u_usb_rx_fifo.write_full_gray", "u_usb_rx_fifo.read_gray", "u_usb_tx_fifo.write_gray", "u_usb_tx_fifo.write_full_gray", "u_usb_tx_fifo.read_gray"]
+reason = "FIFO pointers in a cyclic Gray code, each bound to the smaller period of its two clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_pcie_rst_sync.rst_out_n", "u_core_usb_rst_sync.rst_out_n", "u_pcie_side_rst_sync.rst_out_n", "u_usb_side_rst_sync.rst_out_n"]
+reason = "each FIFO end learns through a synchronizer that the other end has left reset, and holds its valid and ready low until then"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit_link.rx_grant_gray", "u_usb_port.tx_credit_gray", "u_usb_port.tx_credit_count[6]"]
+reason = "cumulative credit counts in Gray code that step once a cycle at most; synthesis merges the Gray counter's top bit with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcie_port.pm_req_level", "u_credit_link.pm_ack_level", "u_credit_link.pm_exit_level"]
+reason = "L1 handshake levels, ignored by the receiver while either end is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_toggle", "u_registers.status_request", "u_registers.status_ack"]
+reason = "configuration update toggle and status snapshot request and acknowledge between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcie_clock_mux.u_enable0", "u_pcie_clock_mux.u_enable1", "u_usb_clock_mux.u_enable0", "u_usb_clock_mux.u_enable1"]
+gated_by = ["rate_sel_pcie", "rate_sel_usb"]
+reason = "each clock mux input's enable reaches the other input through a two-stage synchronizer, behind the static rate select"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pcie_rx_fifo.g_entry[*].entry_data", "u_pcie_tx_fifo.g_entry[*].entry_data", "u_usb_rx_fifo.g_entry[*].entry_data", "u_usb_tx_fifo.g_entry[*].entry_data"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.tx_hop_id", "u_registers.rx_hop_id", "u_registers.l1_enable"]
+reason = "configuration words held on the ring side and copied into the core when the synchronized update toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_snapshot"]
+reason = "status snapshot held in the core while the synchronized request and acknowledge complete"
+
+
+# Faults that the ECO's bench must catch in the patched copy
+
+# release 1.0.1's RTL: the tunnel runs on the reset configuration after a core reset
+[[fault]]
+patch = "tests/cases/eco_frozen_rtl.patch"
+fails = "bench"
+
+# first grant past its upper bound
+[[fault]]
+patch = "tests/cases/eco_fault_grant_sync_deep.patch"
+fails = "bench"
+
+# first grant before its lower bound
+[[fault]]
+patch = "tests/cases/eco_fault_flag_first_request.patch"
+fails = "bench"
+
+# a tunneled packet sent before the configuration has loaded
+[[fault]]
+patch = "tests/cases/eco_fault_send_ungated.patch"
+fails = "bench"
+
+# an L1 request answered before the configuration has loaded
+[[fault]]
+patch = "tests/cases/eco_fault_l1_ungated.patch"
+fails = "bench"
+
+# a grant while ring_rst_n is still low
+[[fault]]
+patch = "tests/cases/eco_fault_grant_ungated_ring.patch"
+fails = "bench"
+
+# the grants after a core reset in the wrong pattern
+[[fault]]
+patch = "tests/cases/eco_fault_grant_burst_halved.patch"
+fails = "bench"
+
+# a far-end model that grants before our USB4 side is out of reset
+[[fault]]
+patch = "tests/cases/eco_fault_far_end_early.patch"
+fails = "bench"
+
+# Hand-off views of the released layout, committed under handoff/ and written by flow/handoff.sh
+# into build/handoff
+
+[[rebuilt]]
+committed = "handoff/lef/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "build/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/*.sdc"
+built = "build/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/reports/*.rpt"
+built = "build/handoff/reports/*.rpt"
