@@ -98,3 +98,22 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck)
      - 7,564 standard cells
+   * - `eco-2 <eco-2.rst>`_
+     - 436684a (patch and ECO scripts) on the layout of signoff-5
+     - functional ECO of release 1.1: cone copy, placement, detailed route of the changed
+       nets, GDS
+     - +32.1 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router); 865 nets rerouted against 661
+     - 7,594 standard cells
+   * - `signoff-6 <signoff-6.rst>`_
+     - 436684a
+     - sign-off of release 1.0.1's layout (PASS) and of the ECO layout (OPEN: rtl, goals)
+     - +32.1 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 7,594 standard cells

@@ -43,6 +43,20 @@ from synthesis to GDS, `make handoff`, the sign-off command with `--release`, wh
 The layout is the same as release 1.0's, byte for byte in its DEF, netlist and SPEF, since no
 input of the flow changed. Each release builds from its own commit with `make signoff`.
 
+Release 1.1 is in work and not declared. It is a functional ECO on release 1.0.1's routed
+database: after a core reset the tunnel grants no credit, starts no tunneled packet and takes
+no L1 request until the core holds the configuration that the ring holds, so the far end no
+longer waits 200 ns (the specification's *Configuration after a core reset*, design review
+rows 16 to 22). The RTL and bench change is the patch `eco/hold_config.patch`, which
+`make eco-tree` applies to a copy, since `rtl/` stays frozen at release 1.0.1. Its layout,
+judged by `signoff/tpa_top_eco.toml` in run signoff-6, leaves two items open in
+`signoff/pending`: the detailed router rerouted 865 nets where the ECO's target allows 661,
+and the command's rtl check cannot pair the ECO netlist's registers with the RTL (a fault of
+the command, with equiv and a run on the resynthesized netlist standing in). Until both are
+closed, 1.1 is not signed off, and the hand-off views under `handoff/` are those of this
+candidate layout, while release 1.0.1's stay in its commit. `runs/signoff-6.png` draws the ECO
+layout, which looks like release 1.0.1's at this scale.
+
 ## Targets and results
 
 The figures come from run signoff-5, the release run of release 1.0.1: the layout built from
@@ -74,21 +88,46 @@ in the modes full, reduced and shift at SS, TT and FF, and by the project's own 
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
+The layout of release 1.1, the ECO on that database, was judged in run signoff-6 (commit
+436684a, in the project's build folder, not a release run). Its sign-off run ended
+`SIGNOFF OPEN` with 29 checks passed and the two items of `signoff/pending` open.
+
+| target | specification | measured on the ECO layout (signoff-6) | check |
+|---|---|---|---|
+| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 376 added, 50 removed, 0 resized | frozen, goals |
+| nets rerouted | at most 661, what the patch touches and the router named | 865 (open) | goals |
+| equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | 10,204 register inputs proved equal; resynthesized netlist 10,357 of 10,357 | equiv, rtl |
+| core clock | 0.941 ns | setup +32.1 ps at SS, +219.5 at TT, +321.5 at FF; +1,806.6 ps in shift | slack |
+| hold | no negative slack | +17.6 ps at SS, +10.5 at TT, +4.7 at FF | slack |
+| first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 72.6 ns, 69.0 to 77.7 ns | bench |
+| size | about 50,000 placed instances | 49,792 placed cells and 18 macros | placement |
+| static IR drop, power | 3% per rail | 2.45%, 123.4 mW at TT | ir, power |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | coverage, mutants |
+| scan | 16 chains, each in one domain | 16 chains, 10,064 scan flops, the new flop in chain 3 | scan shift |
+
 ## What is closed and what is open
 
-Closed: the specification and its review table, two Murphi models of the credit and
-link-state protocol, the reference model, the RTL of every unit (frozen, with one change on a
-failing test), the testbench with nine runs, coverage and mutants, the constraints of the
-three modes, the flow from RTL to GDS with its post-route ECO stage, and the hand-off views,
-whose Liberty models carry the block's on-chip variation. The layout built from an empty
-build folder in a fresh clone of the release commit passes the whole sign-off run in every
-mode and corner with the release bars (`SIGNOFF PASS`, run signoff-5) and every own check,
-and `signoff/pending` is empty.
+Closed for release 1.0.1: the specification and its review table, two Murphi models of the
+credit and link-state protocol, the reference model, the RTL of every unit (frozen, with one
+change on a failing test), the testbench with nine runs, coverage and mutants, the
+constraints of the three modes, the flow from RTL to GDS with its post-route ECO stage, and
+the hand-off views, whose Liberty models carry the block's on-chip variation. The layout
+built from an empty build folder in a fresh clone of the release commit passes the whole
+sign-off run in every mode and corner with the release bars (`SIGNOFF PASS`, run signoff-5)
+and every own check. This commit still builds that layout and passes its sign-off run
+(signoff-6), while the committed hand-off views are now those of release 1.1's layout.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
 and the macros have typical timing views only. The capacity floor rests on 1,562 swept
 histories and the capacity run, not on a proof over every state of the arbiters. The ECO
 stage routes the whole design again when a round changes cells (run eco-1).
+
+Release 1.1: the behaviour after a core reset is specified and reviewed (design review rows
+16 to 22), the patched RTL passes the patched bench with coverage and mutants at release
+1.0.1's figures, the bench fails on release 1.0.1's RTL, and the functional ECO stage builds
+a layout from release 1.0.1's database with no start cell moved (run eco-2). Open, as listed
+in `signoff/pending`: the ECO's nets_rerouted target (865 against 661) and the command's rtl
+check on the ECO netlist. Release 1.1 has not been declared.
 
 ## Building and testing
 
@@ -96,11 +135,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the sources, bench, coverage and mutants, the flow through
-placement, the early sign-off run on the placed database, the floorplan, crossing bounds and
-power grid checks and the clock mux check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit edb3eb3, with an empty `HOME`, it took 15 minutes and ended with
-`ci: 7 passed, 0 failed`.
+It runs the sign-off command on the sources, bench, coverage and mutants, and on the sources
+and bench of the ECO's patched copy, the flow through placement, the early sign-off run on
+the placed database, the floorplan, crossing bounds and power grid checks and the clock mux
+check, and ends with a line `ci: N passed, N failed`. In a
+fresh clone of commit 436684a, with an empty `HOME`, it took 17 minutes, partly beside another
+run, and ended with `ci: 8 passed, 0 failed`.
 
 | target | what it does |
 |---|---|
@@ -108,8 +148,10 @@ fresh clone of commit edb3eb3, with an empty `HOME`, it took 15 minutes and ende
 | `make report` | setup slack at global placement and after placement repair in full and reduced mode |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the post-route ECO stage, and fill with the GDS |
-| `make handoff` | the hand-off views of the signed-off layout in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, stand-alone SDC, the clock report and the clock mux simulation |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views of the ECO layout in `build/handoff`: GDS, LEF, Liberty by mode and corner, netlist, SPEF, stand-alone SDC, the clock report and the clock mux simulation |
+| `make eco-tree` | the patched copy of `rtl/` and `tb/` in `build/eco/tree` that release 1.1's sign-off reads |
+| `make eco-final` | the functional ECO of release 1.1 on release 1.0.1's routed database, in `build/eco/flow` |
+| `make signoff` | the flow to GDS, the ECO, the hand-off views of the ECO layout, the sign-off runs of both layouts and of the resynthesized netlist, and the project's own checks on the ECO layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make layout-picture` | the routed layout as a PNG |
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | the four-state reset check in Icarus on the synthesized netlist |
@@ -152,9 +194,25 @@ in `signoff/pending` under a key without a colon.
   read of the single-port descriptor macro for two DWs of payload. The specification
   treats a run of DLLPs alone as a burst, which `pcie_in_ready` holds back, and not as a
   sustained load.
-- After a core reset alone the configuration returns within 20 ring_clk cycles, and a
-  tunneled packet that arrives before that is checked against the default HopID. The far end
-  must wait 200 ns after its path reset, as the integration notes say.
+- In release 1.0.1 (and in `rtl/`), after a core reset alone the configuration returns within
+  20 ring_clk cycles, and a tunneled packet that arrives before that is checked against the
+  default HopID, so its far end must wait 200 ns. Release 1.1's patch removes this, and is not
+  signed off yet.
+- The ECO's detailed route keeps the other nets' wires when it starts, but walks the whole die
+  (40 minutes) and reroutes 206 untouched nets next to the new pins. Holding those nets as
+  special nets in the database crashed the router. Holding them through the DEF left no held
+  net changed but 6 M2 violations between held nets and new cells, and is not in the stage
+  yet (run eco-2).
+- The ECO copies the cones of `pm_ack_level` and of 23 write-data bits of the receive
+  descriptor macro, whose RTL did not change, because the second synthesis builds them
+  differently. We expect the two versions to differ only in states that the design never
+  reaches, but this was not proved. The copy makes the ECO netlist equal to the second
+  synthesis, which is what sign-off's equiv check proves.
+- The command's rtl check fails on the ECO netlist although equiv proves it equal to the
+  resynthesized netlist and rtl passes that one (`signoff/pending`, a fault of the command).
+- The bench drives a ring reset inside the wait after a core reset only at the two points
+  that the interface document defines, not in the band between them where either outcome is
+  allowed.
 - One control mutant survives, a stuck term of the encapsulator's link-state condition. The
   specification's verification section shows why no port can tell it apart.
 - OpenROAD's `report_clock_latency` counts the mux path twice for pcie_clk and usb_clk, so the
@@ -221,7 +279,8 @@ in `signoff/pending` under a key without a colon.
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | the SDC of each mode, arranged by clocks, interfaces and crossings |
 | `flow/` | the flow configuration and its Tcl hooks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.1's patch of the RTL and bench, and the design file of the patched copy |
+| `signoff/` | the sign-off configurations of release 1.0.1's layout, release 1.1's ECO layout and its resynthesized netlist, the locked limits and the pending list |
 | `tests/` | the CI script, the four-state check and test inputs in `tests/cases/` |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | records of the runs that decided something |
