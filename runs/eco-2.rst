@@ -229,6 +229,10 @@ The same check passes on the resynthesized netlist alone (``signoff/tpa_top_eco_
 10,357 of 10,357 registers) and on release 1.0.1's final netlist, and the gate-level bench
 passes on the ECO netlist. The check fails to pair registers that equiv pairs, and then
 compares random runs from start states that it cannot match. We list it as a fault of the
-command (``signoff/pending``). Removing the new buffers on the outputs of the unnamed flops did
-not change the failure. Scan shift (``tests/scan_shift.sh``) passes on the ECO layout with
+command (``signoff/pending``). Two trials on netlist-only databases of the ECO netlist, each a
+3-minute run of the check, did not change the failure: with the four new buffers on the
+outputs of the unnamed flops removed, and with the six unnamed flops and the merged grant bit
+given the resynthesized netlist's names (125 RTL and 54 final registers still without a
+partner). The ECO netlist itself, read the same way, fails as the layout does, so the cause
+lies in the netlist and not in the layout. Scan shift (``tests/scan_shift.sh``) passes on the ECO layout with
 10,064 flops in 16 chains, chain 3 now 603 long.
