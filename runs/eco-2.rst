@@ -1,5 +1,5 @@
 eco-2: the functional ECO of release 1.1 on release 1.0.1's routed database
-==========================================================================
+===========================================================================
 
 Release 1.0.1 ran the tunnel on the reset values of ``CONTROL`` and ``HOP_ID`` after a core
 reset until the ring's reload landed (design review row 16). The change holds the grant
