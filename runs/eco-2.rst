@@ -104,7 +104,12 @@ The stage (``make eco-final``, ``flow/eco_functional.mk``) ran on release 1.0.1'
 ``6_final.odb`` as the frozen scripts build it, on 8 threads. Its steps were run one at a time
 in a copy of the working tree, with the scripts of this commit but for two later report lines
 in ``flow/eco_functional.tcl``, and the results were copied into the build folder that run
-signoff-6 judged. The stage has not yet run as one ``make eco-final`` from an empty ECO folder.
+signoff-6 judged. Afterwards ``make eco-final NUM_CORES=12`` ran as one command in a fresh
+clone of commit 27d5ca8, with release 1.0.1's database from the build folder and an empty ECO
+folder. It took 68 minutes, met the same DRT-1231 stop and the same violation counts, and wrote
+the same DEF, final netlist and synthesized netlist byte for byte, and the same SPEF but its
+date, as the results that signoff-6 judged. Its GDS differs in bytes, and was not compared
+further.
 
 The netlists of the two syntheses were compared register by register. Random patterns found
 26 differing inputs, and ABC's ``cec`` then proved the rest equal::
