@@ -1406,11 +1406,23 @@ second synthesis.
    each changed input, removes every gate that no longer drives anything, and adds the new
    flop. It places the new cells with every start cell locked, fills the gaps again with the
    flow's filler placement, and gives the changed nets global routes.
-4. ``flow/eco_functional_route.tcl`` destroys the wires of the nets whose pins changed and
-   routes them in detail. A pin without an access point (DRT-1231) stops the router, and
-   the nets on such pins lose their wires too before the next attempt, three at most.
+4. The nets whose pins changed are routed in detail with every other net held. In the
+   database the router also routes untouched neighbours of the new pins again (206 nets in
+   run eco-2), so ``flow/eco_functional_export.tcl`` writes the placed database as DEF,
+   ``flow/eco_functional_held.py`` turns every other net into special wiring in a scratch
+   block, which the router treats as fixed, and ``flow/eco_functional_splice.tcl`` writes
+   the routed nets' wiring back into the database, mirrors the new cells that the scratch
+   route mirrored, and checks placement, connectivity and antennas. The DEF of every net
+   outside the route set must then equal the placed database's. A held net whose wires
+   overlap a new cell's pin or obstruction, or come closer to it than the layer's spacing, is
+   routed again too, since the router checks only what it routes. A clock net keeps its
+   wires: a new cell that meets one, or whose pin one covers, is mirrored about its vertical
+   axis in place. A route that ends with violations frees the held nets and mirrors the new
+   cells that it names and runs again, three times at most; ``flow/eco_functional_named.txt``
+   lists what earlier routes named, so that the first route is the last.
 5. The timing rounds of the post-route ECO run in every mode, and then the final report, the
-   extraction and the GDS.
+   extraction and the GDS. A round that repairs something is routed in the database by
+   ``flow/eco_functional_route.tcl``, neighbours included; no round repaired anything.
 
 Synthesis moves the change further than the RTL diff suggests. The patch changes the next
 state of ``cfg_loaded`` (new), ``grant_step``, ``regrant``, ``tx_credit_ok`` and the two bits
@@ -1443,14 +1455,15 @@ The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this compa
      - 50
      - 48 gates and 2 hold buffers that drove only the replaced inputs
    * - ``nets_rerouted``
-     - 661
-     - 376 new nets, 234 nets whose pins changed and 50 removed ones, and the net that the
-       router named in DRT-1231
+     - 691
+     - 376 new nets, 234 nets whose pins changed and 50 removed ones; 27 held nets that the
+       router named in earlier routes, and 4 whose wires meet the shapes of new cells (three
+       of them the new flop's)
 
 The new flop is an ``SDFHx1_ASAP7_75t_L`` on the core_clk leaf net of its nearest flops and
 joins chain 3 behind ``u_encapsulator.queue[607]``, which grows from 602 to 603 flops. The
 ring side's toggle synchronizers and the status loop are unchanged, so the new flop adds no
-crossing. Run eco-2 records the run.
+crossing. Run eco-2 records the first run, and run eco-3 the route with every other net held.
 
 Cell count and FIFO depth
 =========================

@@ -34,7 +34,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_STAGE_ROUND = ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/5_2_eco.rpt ECO_CHANGED=$(CURDIR)/$(ECO_OBJECTS)/eco_changed \
   ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb
 
-.PHONY: eco-final eco-stage eco-functional eco-functional-route eco-functional-timing eco-functional-finish
+.PHONY: eco-final eco-stage eco-functional eco-functional-route eco-functional-timing eco-functional-finish eco-picture
 
 # The stage runs again only when the content of its inputs or of its start database changes
 ECO_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv)) eco/hold_config.patch $(sort $(wildcard flow/eco_functional*)) flow/eco_repair.tcl \
@@ -73,25 +73,54 @@ eco-functional:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_2_eco_functional \
 	  ECO_INPUT=$(CURDIR)/$(ECO_START) ECO_CONES=$(CURDIR)/$(ECO_OBJECTS)/eco_cones.tcl \
 	  ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_NETS=$(CURDIR)/$(ECO_OBJECTS)/eco_nets.txt \
+	  ECO_CELLS=$(CURDIR)/$(ECO_OBJECTS)/eco_cells.txt \
 	  ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional.rpt
 
-# Detailed routing of the nets without wires. A pin without an access point (DRT-1231) on a
-# net that kept its wires stops the router: that net loses its wires too and the router runs
-# again, three times at most.
+# Detailed routing of the nets without wires, with every other net held: the placed database
+# goes to DEF, the other nets become special wiring in a scratch block that the router cannot
+# change, and the routed nets' wiring is written back. Held nets whose wires meet a new cell's
+# shapes are routed again, and new cells under a clock net's wire are mirrored in place. A
+# route that ends with violations adds the held nets and new cells that it names to the list
+# and runs again, three times at most. flow/eco_functional_named.txt gives what earlier routes
+# named, so that the first route here is the last.
+ECO_ROUTE = $(ECO_OBJECTS)/route
+ECO_ROUTE_ITERATIONS = 20
+ECO_HELD = python3 flow/eco_functional_held.py
 eco-functional-route:
-	: > $(ECO_OBJECTS)/eco_extra_nets.txt
+	rm -rf $(ECO_ROUTE)
+	mkdir -p $(ECO_ROUTE)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional_export.tcl RUN_LOG_NAME_STEM=5_2_eco_functional_export \
+	  ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_ROUTE_DIR=$(CURDIR)/$(ECO_ROUTE) \
+	  ECO_CELLS=$(CURDIR)/$(ECO_OBJECTS)/eco_cells.txt
+	cp flow/eco_functional_named.txt $(ECO_ROUTE)/named.txt
 	for attempt in 1 2 3; do \
-	  if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional_route.tcl RUN_LOG_NAME_STEM=5_2_eco_functional_route_$$attempt \
-	    ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb \
-	    ECO_EXTRA_NETS=$(CURDIR)/$(ECO_OBJECTS)/eco_extra_nets.txt ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional_route.rpt \
-	    ECO_STEM=5_2_eco_functional_route_$$attempt; then \
-	    exit 0; \
+	  $(ECO_HELD) scratch --def $(ECO_ROUTE)/placed.def --guides $(ECO_ROUTE)/placed.guide \
+	    --geometry $(ECO_ROUTE)/geometry.txt --route $(ECO_OBJECTS)/eco_nets.txt --named $(ECO_ROUTE)/named.txt \
+	    --out-def $(ECO_ROUTE)/scratch.def --out-guides $(ECO_ROUTE)/scratch.guide --out-route $(ECO_ROUTE)/route.txt \
+	    --out-mirror $(ECO_ROUTE)/mirror.txt --report $(ECO_REPORTS)/eco_functional_route.rpt || exit 1; \
+	  if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional_scratch.tcl RUN_LOG_NAME_STEM=5_2_eco_functional_route_$$attempt \
+	    ECO_SCRATCH_DEF=$(CURDIR)/$(ECO_ROUTE)/scratch.def ECO_SCRATCH_GUIDES=$(CURDIR)/$(ECO_ROUTE)/scratch.guide \
+	    ECO_SCRATCH_DRC=$(CURDIR)/$(ECO_REPORTS)/5_2_eco_functional_route_$${attempt}_drc.rpt \
+	    ECO_SCRATCH_OUT=$(CURDIR)/$(ECO_ROUTE)/routed.def ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	    ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional_route.rpt ECO_STEM=5_2_eco_functional_route_$$attempt; then \
+	    break; \
 	  fi; \
-	  python3 flow/eco_functional_access.py $(ECO_LOGS)/5_2_eco_functional_route_$$attempt.log \
-	    $(ECO_OBJECTS)/eco_extra_nets.txt || exit 1; \
-	done; \
-	echo "detailed routing failed three times"; \
-	exit 1
+	  if [ $$attempt = 3 ]; then echo "detailed routing failed three times"; exit 1; fi; \
+	  $(ECO_HELD) named --drc $(ECO_REPORTS)/5_2_eco_functional_route_$${attempt}_drc.rpt --geometry $(ECO_ROUTE)/geometry.txt \
+	    --route $(ECO_ROUTE)/route.txt --mirror $(ECO_ROUTE)/mirror.txt --named $(ECO_ROUTE)/named.txt || exit 1; \
+	done
+	$(ECO_HELD) wires --def $(ECO_ROUTE)/routed.def --out $(ECO_ROUTE)/routed.wires
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional_splice.tcl RUN_LOG_NAME_STEM=5_2_eco_functional_splice \
+	  ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_route.odb \
+	  ECO_MIRROR=$(CURDIR)/$(ECO_ROUTE)/mirror.txt ECO_ROUTE_SET=$(CURDIR)/$(ECO_ROUTE)/route.txt \
+	  ECO_ROUTED_WIRES=$(CURDIR)/$(ECO_ROUTE)/routed.wires ECO_CHECK_DEF=$(CURDIR)/$(ECO_ROUTE)/spliced.def \
+	  ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional_route.rpt ECO_STEM=5_2_eco_functional_splice
+	$(ECO_HELD) compare --before $(ECO_ROUTE)/placed.def --after $(ECO_ROUTE)/spliced.def \
+	  --route $(ECO_ROUTE)/route.txt | tee -a $(ECO_REPORTS)/eco_functional_route.rpt
+	if ! cmp -s flow/eco_functional_named.txt $(ECO_ROUTE)/named.txt; then \
+	  echo "the routes named more than flow/eco_functional_named.txt lists:" | tee -a $(ECO_REPORTS)/eco_functional_route.rpt; \
+	  diff flow/eco_functional_named.txt $(ECO_ROUTE)/named.txt | tee -a $(ECO_REPORTS)/eco_functional_route.rpt; \
+	fi
 
 # Timing rounds of the post-route ECO stage in each mode; a round that repairs something is
 # routed like the functional change
@@ -119,3 +148,10 @@ eco-functional-finish:
 	for file in 1_2_yosys.v 6_final.odb 6_final.gds 6_final.spef 6_final.v; do \
 	  test -s $(ECO_RESULTS)/$$file || { echo "missing $(ECO_RESULTS)/$$file"; exit 1; }; \
 	done
+
+# Picture of the ECO layout with the new cells marked
+eco-picture:
+	ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_CELLS=$(ECO_OBJECTS)/eco_cells.txt ECO_MARKS=$(ECO_WORK)/eco_marks.txt \
+	  openroad -no_splash -no_init -exit flow/eco_marks.tcl
+	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd marks=$(ECO_WORK)/eco_marks.txt \
+	  -rd picture=build/eco/layout.png

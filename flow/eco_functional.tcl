@@ -2,7 +2,8 @@
 # changed registers are copied from the patched netlist, the gates that no longer drive anything
 # are swept, the new flop joins the core_clk tree and a core_clk chain, and the new cells are
 # placed around locked start cells. The nets whose pins changed lose their wires and get new
-# global routes; flow/eco_functional_route.tcl routes them in detail.
+# global routes; eco-functional-route (flow/eco_functional.mk) routes them in detail with every
+# other net held. The names of the new cells and of the changed nets go to ECO_CELLS and ECO_NETS.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -369,6 +370,11 @@ note "$rerouted nets to route again"
 
 set names [open $::env(ECO_NETS) w]
 puts $names [join [lsort [dict keys $changed_nets]] \n]
+close $names
+set names [open $::env(ECO_CELLS) w]
+foreach inst $new_cells {
+  puts $names [$inst getName]
+}
 close $names
 orfs_write_db $::env(ECO_OUTPUT)
 close $report

@@ -1,6 +1,6 @@
-# Detailed routing of the nets without wires after a functional ECO or a timing round. The
-# router keeps every other net's wires. Nets on pins that an earlier attempt found without an
-# access point (DRT-1231) lose their wires as well and are routed again from their guides.
+# Detailed routing in the database of the nets without wires after a timing round that repaired
+# something. The router keeps the other nets' wires but may route neighbours of the new pins
+# again. Nets on the pins listed in ECO_EXTRA_NETS lose their wires as well.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 

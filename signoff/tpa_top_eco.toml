@@ -31,7 +31,8 @@ reason = "the functional ECO of release 1.1 adds the flop u_registers.cfg_loaded
 # Targets of the ECO, derived from the patch in the specification's *Functional ECO*: no start
 # cell moves, the 375 cells of the copied cones and the new flop are added, the 50 gates that
 # drove only the replaced inputs are removed, and only the 660 nets that the patch touches and
-# the one that the router named in DRT-1231 are routed again
+# the 31 held nets that the route frees are routed again: 27 that the router named in earlier
+# routes (flow/eco_functional_named.txt) and 4 whose wires meet a new cell's shapes
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -46,7 +47,7 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 661
+max = 691
 
 [[mode]]
 name = "full"
