@@ -1428,13 +1428,16 @@ Synthesis moves the change further than the RTL diff suggests. The patch changes
 state of ``cfg_loaded`` (new), ``grant_step``, ``regrant``, ``tx_credit_ok`` and the two bits
 of ``link_state``. Synthesis recodes ``link_state`` into four flops and one unnamed flop, and
 ``pm_ack_level`` shares their next-state logic, so the changed flops in the netlist are
-``link_state[0]``, ``link_state[2]``, the unnamed ``_74572_`` and ``pm_ack_level``. The two
-syntheses also build 23 of the 27 write-data inputs of the receive descriptor macro
-differently, although the buffer manager did not change. We copy those cones as well, so
-that every register and macro input of the ECO netlist equals the new synthesis, which the
-sign-off equivalence check compares it with. We expect that the two versions differ only in
-queue states that the design never reaches, but this was not proved. The other 21,778 inputs
-were proved equal.
+``link_state[0]``, ``link_state[2]``, the unnamed ``_74572_`` and ``pm_ack_level``. The
+stage also copies the cones of 23 of the 27 write-data inputs of the receive descriptor
+macro, although the buffer manager did not change. The random-pattern pass of the cones
+script reads the release netlist's unnamed flop ``_74568_`` with the values of the patched
+netlist's flop of that name, which is a different register, so these inputs look changed and
+never reach the proof. The copy is correct, since the sign-off equivalence check proves every
+register and macro input of the ECO netlist equal to the new synthesis, but it is not needed.
+With the pass fixed, all 21,801 other inputs, the macro's write data among them, are proved
+equal and the copied cones shrink from 375 to 199 cells. That smaller ECO has not been routed
+to a finished layout yet.
 
 The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this comparison.
 

@@ -117,3 +117,13 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck)
      - 7,594 standard cells
+   * - `eco-3 <eco-3.rst>`_
+     - b7285a5, clean rebuild of release 1.0.1's layout in the build folder
+     - functional ECO with every other net held in a scratch route, hand-off views, sign-off
+       of the ECO layout (every check but rtl, which is open as a fault of the command)
+     - +32.2 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck); 690 nets rerouted against 691
+     - 7,594 standard cells

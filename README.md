@@ -48,14 +48,17 @@ database: after a core reset the tunnel grants no credit, starts no tunneled pac
 no L1 request until the core holds the configuration that the ring holds, so the far end no
 longer waits 200 ns (the specification's *Configuration after a core reset*, design review
 rows 16 to 22). The RTL and bench change is the patch `eco/hold_config.patch`, which
-`make eco-tree` applies to a copy, since `rtl/` stays frozen at release 1.0.1. Its layout,
-judged by `signoff/tpa_top_eco.toml` in run signoff-6, leaves two items open in
-`signoff/pending`: the detailed router rerouted 865 nets where the ECO's target allows 661,
-and the command's rtl check cannot pair the ECO netlist's registers with the RTL (a fault of
-the command, with equiv and a run on the resynthesized netlist standing in). Until both are
-closed, 1.1 is not signed off, and the hand-off views under `handoff/` are those of this
-candidate layout, while release 1.0.1's stay in its commit. `runs/signoff-6.png` draws the ECO
-layout, which looks like release 1.0.1's at this scale.
+`make eco-tree` applies to a copy, since `rtl/` stays frozen at release 1.0.1. The ECO stage
+now routes the changed nets with every other net held (run eco-3), and its layout meets every
+ECO target. Judged by `signoff/tpa_top_eco.toml` in that run, it passes every check but one.
+The command's rtl check fails on the ECO netlist because of the new flop's scan link, which
+scan mode alone uses, and it stays open in `signoff/pending` as a fault of the command, with
+equiv and a run on the resynthesized netlist standing in. Because the release bars allow
+nothing open, 1.1 is not signed off. No release run has been made from a fresh clone either.
+The hand-off views under `handoff/` are those of this candidate layout, and release 1.0.1's stay
+in its commit. `runs/eco-3.png` draws the ECO layout with its 376 new cells marked.
+
+![ECO layout of run eco-3 with the new cells marked](runs/eco-3.png)
 
 ## Targets and results
 
@@ -88,17 +91,17 @@ in the modes full, reduced and shift at SS, TT and FF, and by the project's own 
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
-The layout of release 1.1, the ECO on that database, was judged in run signoff-6 (commit
-436684a, in the project's build folder, not a release run). Its sign-off run ended
-`SIGNOFF OPEN` with 29 checks passed and the two items of `signoff/pending` open.
+The layout of release 1.1, the ECO on that database, was judged in run eco-3 (commit
+b7285a5, in the project's build folder, not a release run). Every check passed but rtl, which
+is open as a fault of the command, and the own checks passed.
 
-| target | specification | measured on the ECO layout (signoff-6) | check |
+| target | specification | measured on the ECO layout (eco-3) | check |
 |---|---|---|---|
 | frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 376 added, 50 removed, 0 resized | frozen, goals |
-| nets rerouted | at most 661, what the patch touches and the router named | 865 (open) | goals |
-| equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | 10,204 register inputs proved equal; resynthesized netlist 10,357 of 10,357 | equiv, rtl |
-| core clock | 0.941 ns | setup +32.1 ps at SS, +219.5 at TT, +321.5 at FF; +1,806.6 ps in shift | slack |
-| hold | no negative slack | +17.6 ps at SS, +10.5 at TT, +4.7 at FF | slack |
+| nets rerouted | at most 691, what the patch touches and the router named | 690 | goals |
+| equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | 10,204 register inputs proved equal; resynthesized netlist equal to the RTL | equiv, rtl |
+| core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF; +1,807.8 ps in shift | slack |
+| hold | no negative slack | +17.9 ps at SS, +10.8 at TT, +4.7 at FF | slack |
 | first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 72.6 ns, 69.0 to 77.7 ns | bench |
 | size | about 50,000 placed instances | 49,792 placed cells and 18 macros | placement |
 | static IR drop, power | 3% per rail | 2.45%, 123.4 mW at TT | ir, power |
@@ -125,9 +128,11 @@ stage routes the whole design again when a round changes cells (run eco-1).
 Release 1.1: the behaviour after a core reset is specified and reviewed (design review rows
 16 to 22), the patched RTL passes the patched bench with coverage and mutants at release
 1.0.1's figures, the bench fails on release 1.0.1's RTL, and the functional ECO stage builds
-a layout from release 1.0.1's database with no start cell moved (run eco-2). Open, as listed
-in `signoff/pending`: the ECO's nets_rerouted target (865 against 661) and the command's rtl
-check on the ECO netlist. Release 1.1 has not been declared.
+a layout from release 1.0.1's database with no start cell moved and only the patch's nets and
+31 named neighbours routed again (run eco-3), which meets every ECO target. Open: the command's
+rtl check on the ECO netlist (`signoff/pending`), the ECO's unneeded copy of the receive
+descriptor's write-data cones (below), and the release run from a fresh clone. Release 1.1 has
+not been declared.
 
 ## Building and testing
 
@@ -198,18 +203,24 @@ in `signoff/pending` under a key without a colon.
   20 ring_clk cycles, and a tunneled packet that arrives before that is checked against the
   default HopID, so its far end must wait 200 ns. Release 1.1's patch removes this, and is not
   signed off yet.
-- The ECO's detailed route keeps the other nets' wires when it starts, but walks the whole die
-  (40 minutes) and reroutes 206 untouched nets next to the new pins. Holding those nets as
-  special nets in the database crashed the router. Holding them through the DEF left no held
-  net changed but 6 M2 violations between held nets and new cells, and is not in the stage
-  yet (run eco-2).
-- The ECO copies the cones of `pm_ack_level` and of 23 write-data bits of the receive
-  descriptor macro, whose RTL did not change, because the second synthesis builds them
-  differently. We expect the two versions to differ only in states that the design never
-  reaches, but this was not proved. The copy makes the ECO netlist equal to the second
-  synthesis, which is what sign-off's equiv check proves.
+- The ECO copies the cones of 23 write-data bits of the receive descriptor macro although
+  neither their RTL nor their function changed. The random-pattern pass of
+  `flow/eco_functional_cones.py` reads one unnamed flop of the release netlist under the
+  values of another, so these inputs look changed (run eco-3). The copy is correct, as equiv
+  proves, but it adds 176 cells. The fixed script copies 199 cells in place of 375, and that
+  smaller ECO has not been routed to a finished layout yet.
+- The ECO also copies the cone of `pm_ack_level`, whose RTL did not change but whose
+  next-state logic the second synthesis builds differently from the recoded `link_state`
+  flops. We expect the two versions to differ only in states that the design never reaches,
+  but this was not proved.
 - The command's rtl check fails on the ECO netlist although equiv proves it equal to the
   resynthesized netlist and rtl passes that one (`signoff/pending`, a fault of the command).
+  The failure follows the new flop's scan input on `u_encapsulator.queue[607]`, which
+  `scan_en = 0` holds dead: without that link the same netlist passes (run eco-3).
+- The ECO route holds every other net as special wiring in a scratch block, so the router
+  cannot see that a held wire blocks a new pin's access. Such nets are found by earlier routes
+  and listed in `flow/eco_functional_named.txt` (27 nets and 3 mirrored cells, all from run
+  eco-2), so the list belongs to this patch and placement and must be found again for another.
 - The bench drives a ring reset inside the wait after a core reset only at the two points
   that the interface document defines, not in the band between them where either outcome is
   allowed.
