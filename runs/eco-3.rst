@@ -134,12 +134,22 @@ copy is correct (equiv proves every macro input of the ECO netlist equal to the 
 netlist), but it adds 176 cells and 94 leaf nets to what the patch needs. With the fix, the
 script copies 199 cells with 76 leaves and proves the other 21,801 inputs equal, and the
 stage then places them and routes 315 nets of the patch and 5 held nets that meet new cells.
-That ECO was started in a separate build folder with an empty named list. Its first scratch
-route ended with 18 violations after 58 minutes, and the second, with 10 more nets freed, with
-1 violation after 21 minutes. The nets and the cell that those routes named are mostly the
-ones that eco-2 named (``net5470``, ``_31914_``, ``_22327_`` and the mirrored ``eco_72098``,
-for example). A third route was running when this record was written, and none of that ECO is
-in this commit.
+That ECO was routed in a separate build folder, with the fixed script and an empty named
+list. It adds 200 cells and sweeps 41 gates. The stage's three routes went as follows::
+
+    5_2_eco_functional_route_1: routed in 58.0 minutes with 18 DRC violations
+    5_2_eco_functional_route_2: routed in 21.3 minutes with 1 DRC violations
+    5_2_eco_functional_route_3: routed in 16.5 minutes with 0 DRC violations
+    5_2_eco_functional_splice: spliced 331 nets, 11792 wire elements
+    50529 nets; 331 in the route set, 331 of them changed; 0 nets outside the route set changed
+
+The third route held 315 nets of the patch, the 5 held nets that meet new cells (``_02148_``,
+``_31854_``, ``_32101_``, ``_33447_``, ``net6147``) and the 11 nets and one mirrored cell that
+the first two routes named: ``net5470``, ``u_encapsulator.out_data\[68\]``, ``net5019``,
+``_32469_``, ``_31914_``, ``_31855_``, ``_22327_``, ``_06624_``, ``_32581_``, ``net6409``,
+``_33181_`` and the cell ``eco_72098``. Most of them are ones that eco-2 named as well. The
+timing rounds, the hand-off views and the sign-off of that layout had not run when this
+record was written, and none of that ECO is in this commit.
 
 Before and after
 ----------------
