@@ -1429,15 +1429,17 @@ state of ``cfg_loaded`` (new), ``grant_step``, ``regrant``, ``tx_credit_ok`` and
 of ``link_state``. Synthesis recodes ``link_state`` into four flops and one unnamed flop, and
 ``pm_ack_level`` shares their next-state logic, so the changed flops in the netlist are
 ``link_state[0]``, ``link_state[2]``, the unnamed ``_74572_`` and ``pm_ack_level``. The
-stage also copies the cones of 23 of the 27 write-data inputs of the receive descriptor
-macro, although the buffer manager did not change. The random-pattern pass of the cones
-script reads the release netlist's unnamed flop ``_74568_`` with the values of the patched
-netlist's flop of that name, which is a different register, so these inputs look changed and
-never reach the proof. The copy is correct, since the sign-off equivalence check proves every
-register and macro input of the ECO netlist equal to the new synthesis, but it is not needed.
-With the pass fixed, all 21,801 other inputs, the macro's write data among them, are proved
-equal and the copied cones shrink from 375 to 199 cells. That smaller ECO has not been routed
-to a finished layout yet.
+random-pattern pass finds three changed inputs, the proof rounds four more, and ABC's ``cec``
+proves the other 21,801 register and macro inputs equal. The stage copies 199 cone cells.
+
+An earlier version of the cones script (runs eco-2 and eco-3) also copied the cones of 23
+write-data inputs of the receive descriptor macro, 375 cells in all, although the buffer
+manager did not change. Its random-pattern pass renamed the leaves of both netlists with the
+patched netlist's map, so the release netlist's unnamed flop ``_74568_`` was read with the
+values of the patched netlist's flop of that name, which is a different register, and these
+inputs looked changed and never reached the proof. The map now applies to the patched netlist
+only. That copy was correct, since the sign-off equivalence check proved every register and
+macro input equal to the new synthesis, but it was not needed.
 
 The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this comparison.
 
@@ -1452,21 +1454,23 @@ The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this compa
      - 0
      - every start cell locked during placement
    * - ``cells_added``
-     - 376
-     - 375 cells of the copied cones and the new flop, and no repair
+     - 200
+     - 199 cells of the copied cones and the new flop, and no repair
    * - ``cells_removed``
-     - 50
-     - 48 gates and 2 hold buffers that drove only the replaced inputs
+     - 41
+     - 41 gates that drove only the replaced inputs
    * - ``nets_rerouted``
-     - 691
-     - 376 new nets, 234 nets whose pins changed and 50 removed ones; 27 held nets that the
-       router named in earlier routes, and 4 whose wires meet the shapes of new cells (three
-       of them the new flop's)
+     - 372
+     - 200 new nets, 115 nets whose pins changed and 41 removed ones; 11 held nets that the
+       router named in earlier routes, and 5 whose wires meet the shapes of new cells (four of
+       them the new flop's)
 
 The new flop is an ``SDFHx1_ASAP7_75t_L`` on the core_clk leaf net of its nearest flops and
 joins chain 3 behind ``u_encapsulator.queue[607]``, which grows from 602 to 603 flops. The
 ring side's toggle synchronizers and the status loop are unchanged, so the new flop adds no
-crossing. Run eco-2 records the first run, and run eco-3 the route with every other net held.
+crossing. Run eco-2 records the first run, run eco-3 the route with every other net held,
+and run eco-4 the ECO with the fixed cones script, whose first two routes named the nets and
+the mirrored cell of ``flow/eco_functional_named.txt``.
 
 Cell count and FIFO depth
 =========================

@@ -16,12 +16,10 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR
 # the proof in eco_functional_cones.py finds them; the stage stops when the list changes.
 # Synthesis recodes the two-bit link_state into flops link_state[0] to [3] and _74572_, so the
 # RTL's link_state[1:0] are link_state[0], link_state[2] and _74572_ here, and pm_ack_level
-# shares their next-state logic. The receive descriptor macro's write data differs as a function
-# of its queue flops although the buffer manager's RTL did not change, so it is copied as well
-# and every register input then equals the new synthesis.
+# shares their next-state logic.
 ECO_REGISTERS = u_registers.cfg_loaded u_credit_link.grant_step u_credit_link.regrant \
   u_credit_link.tx_credit_ok u_credit_link.link_state[0] u_credit_link.link_state[2] _74572_ \
-  u_credit_link.pm_ack_level u_rx_buffer.u_descriptor_ram.u_macro
+  u_credit_link.pm_ack_level
 
 # The stage keeps its own thread count, so that it repeats exactly whatever NUM_CORES is
 ECO_THREADS = 8

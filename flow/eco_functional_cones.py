@@ -13,6 +13,7 @@ import hashlib
 import random
 import re
 import sys
+import types
 from pathlib import Path
 
 PATTERNS = 4096
@@ -420,7 +421,9 @@ def main():
         key = original_leaf_key(self, net)
         return key_map.get(key, key) if key else key
 
-    Design.leaf_key = mapped_leaf_key
+    # Only the patched netlist's leaves are renamed: an unnamed register of the release netlist
+    # can carry the name of a different one in the patched netlist
+    new.leaf_key = types.MethodType(mapped_leaf_key, new)
     for name in named_new:
         matches = []
         for candidate in named_old:
@@ -434,7 +437,7 @@ def main():
         if len(matches) == 1:
             pairs[name] = matches[0]
     update_key_map()
-    Design.leaf_key = original_leaf_key
+    del new.leaf_key
     for new_name, old_name in sorted(pairs.items()):
         lines.append(f"paired: {old_name} (release) with {new_name} (patched)")
     added = [n for n in only_new if n not in pairs]
@@ -451,7 +454,7 @@ def main():
     matched.update({old_name: old.registers[old_name] for old_name in pairs.values()})
     matched_new = {name: new.registers[name] for name in common}
     matched_new.update({old_name: new.registers[new_name] for new_name, old_name in pairs.items()})
-    Design.leaf_key = mapped_leaf_key
+    new.leaf_key = types.MethodType(mapped_leaf_key, new)
     old_values = {}
     new_values = {}
     differing = set()
@@ -468,7 +471,7 @@ def main():
                 if old.evaluate(old_net, old_values) != new.evaluate(new_net, new_values):
                     bit = f"[{len(old_pins[pin]) - 1 - index}]" if len(old_pins[pin]) > 1 else ""
                     differing.add(f"{name}/{pin}{bit}")
-    Design.leaf_key = original_leaf_key
+    del new.leaf_key
     lines.append(f"random patterns: {len(differing)} register inputs differ")
 
     release = cone_network(old, matched, {}, "release:")

@@ -9,7 +9,7 @@ odb = "build/eco/flow/results/asap7/tpa_top/base/6_final.odb"
 gds = "build/eco/flow/results/asap7/tpa_top/base/6_final.gds"
 
 # Release 1.1 is a functional ECO on the routed database of release 1.0.1. The gates that
-# drove only the replaced register and macro inputs are removed, and the new flop is a new sink
+# drove only the replaced register inputs are removed, and the new flop is a new sink
 # of the core_clk tree. Fillers are not compared, so none is listed.
 [frozen]
 start = "build/flow_be/results/asap7/tpa_top/base/6_final.odb"
@@ -22,32 +22,30 @@ except = [
   "_72073_", "_72074_", "_72075_", "_72076_", "_72192_", "_72193_",
   "_72194_", "_72195_", "_72196_", "_72197_", "_72198_", "_72199_",
   "_72200_", "_72201_", "_72202_", "_72204_", "_72205_", "_72687_",
-  "_72688_", "_72692_", "_72693_", "_72694_", "_72698_", "_74010_",
-  "_74011_", "_74012_", "_74013_", "_74014_", "_74015_", "_74016_",
-  "hold10967", "hold10968",
+  "_72688_", "_72692_", "_72693_", "_72694_", "_72698_",
 ]
-reason = "the functional ECO of release 1.1 adds the flop u_registers.cfg_loaded on a core_clk leaf net and removes the 50 gates that drove only the replaced inputs of the changed registers and of the receive descriptor macro"
+reason = "the functional ECO of release 1.1 adds the flop u_registers.cfg_loaded on a core_clk leaf net and removes the 41 gates that drove only the replaced inputs of the changed registers"
 
 # Targets of the ECO, derived from the patch in the specification's *Functional ECO*: no start
-# cell moves, the 375 cells of the copied cones and the new flop are added, the 50 gates that
-# drove only the replaced inputs are removed, and only the 660 nets that the patch touches and
-# the 31 held nets that the route frees are routed again: 27 that the router named in earlier
-# routes (flow/eco_functional_named.txt) and 4 whose wires meet a new cell's shapes
+# cell moves, the 199 cells of the copied cones and the new flop are added, the 41 gates that
+# drove only the replaced inputs are removed, and only the 356 nets that the patch touches and
+# the 16 held nets that the route frees are routed again: 11 that the router named in earlier
+# routes (flow/eco_functional_named.txt) and 5 whose wires meet a new cell's shapes
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 376
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 50
+max = 41
 
 [[goal]]
 figure = "nets_rerouted"
-max = 691
+max = 372
 
 [[mode]]
 name = "full"
