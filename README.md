@@ -49,14 +49,16 @@ no L1 request until the core holds the configuration that the ring holds, so the
 longer waits 200 ns (the specification's *Configuration after a core reset*, design review
 rows 16 to 22). The RTL and bench change is the patch `eco/hold_config.patch`, which
 `make eco-tree` applies to a copy, since `rtl/` stays frozen at release 1.0.1. The ECO stage
-now routes the changed nets with every other net held (run eco-3), and its layout meets every
-ECO target. Judged by `signoff/tpa_top_eco.toml` in that run, it passes every check but one.
-The command's rtl check fails on the ECO netlist because of the new flop's scan link, which
-scan mode alone uses, and it stays open in `signoff/pending` as a fault of the command, with
-equiv and a run on the resynthesized netlist standing in. Because the release bars allow
-nothing open, 1.1 is not signed off. No release run has been made from a fresh clone either.
-The hand-off views under `handoff/` are those of this candidate layout, and release 1.0.1's stay
-in its commit. `runs/eco-3.png` draws the ECO layout with its 376 new cells marked.
+routes the changed nets with every other net held (run eco-3). With the fixed cones script
+(run eco-4) it copies 199 cone cells instead of 375, adds 200 cells, sweeps 41 gates, moves
+none and routes 372 nets again, which meets every ECO target of its frozen check. Judged by
+`signoff/tpa_top_eco.toml` in run eco-3, the larger ECO passed every check but one. The
+command's rtl check fails on the ECO netlist because of the new flop's scan link, which scan
+mode alone uses, in both ECOs, and it stays open in `signoff/pending` as a fault of the
+command, with equiv and a run on the resynthesized netlist standing in. Because the release
+bars allow nothing open, 1.1 is not signed off. The hand-off views under `handoff/` are those
+of run eco-4's layout, and release 1.0.1's stay in its commit. `runs/eco-3.png` draws the
+larger ECO's layout with its 376 new cells marked.
 
 ![ECO layout of run eco-3 with the new cells marked](runs/eco-3.png)
 
@@ -129,10 +131,9 @@ Release 1.1: the behaviour after a core reset is specified and reviewed (design 
 16 to 22), the patched RTL passes the patched bench with coverage and mutants at release
 1.0.1's figures, the bench fails on release 1.0.1's RTL, and the functional ECO stage builds
 a layout from release 1.0.1's database with no start cell moved and only the patch's nets and
-31 named neighbours routed again (run eco-3), which meets every ECO target. Open: the command's
-rtl check on the ECO netlist (`signoff/pending`), the ECO's unneeded copy of the receive
-descriptor's write-data cones (below), and the release run from a fresh clone. Release 1.1 has
-not been declared.
+16 held neighbours routed again (run eco-4), which meets every ECO target of the frozen check.
+Open: the command's rtl check on the ECO netlist (`signoff/pending`), and a release run from a
+fresh clone that ends SIGNOFF PASS. Release 1.1 has not been declared.
 
 ## Building and testing
 
@@ -203,12 +204,11 @@ in `signoff/pending` under a key without a colon.
   20 ring_clk cycles, and a tunneled packet that arrives before that is checked against the
   default HopID, so its far end must wait 200 ns. Release 1.1's patch removes this, and is not
   signed off yet.
-- The ECO copies the cones of 23 write-data bits of the receive descriptor macro although
-  neither their RTL nor their function changed. The random-pattern pass of
-  `flow/eco_functional_cones.py` reads one unnamed flop of the release netlist under the
-  values of another, so these inputs look changed (run eco-3). The copy is correct, as equiv
-  proves, but it adds 176 cells. The fixed script copies 199 cells in place of 375, and that
-  smaller ECO has not been routed to a finished layout yet.
+- Up to run eco-3 the ECO copied the cones of 23 write-data bits of the receive descriptor
+  macro although neither their RTL nor their function changed: the random-pattern pass of
+  `flow/eco_functional_cones.py` read one unnamed flop of the release netlist under the
+  values of another. The copy was correct, as equiv proved, but added 176 cells. The script is
+  fixed and the ECO now copies 199 cells (run eco-4).
 - The ECO also copies the cone of `pm_ack_level`, whose RTL did not change but whose
   next-state logic the second synthesis builds differently from the recoded `link_state`
   flops. We expect the two versions to differ only in states that the design never reaches,
@@ -219,8 +219,9 @@ in `signoff/pending` under a key without a colon.
   `scan_en = 0` holds dead: without that link the same netlist passes (run eco-3).
 - The ECO route holds every other net as special wiring in a scratch block, so the router
   cannot see that a held wire blocks a new pin's access. Such nets are found by earlier routes
-  and listed in `flow/eco_functional_named.txt` (27 nets and 3 mirrored cells, all from run
-  eco-2), so the list belongs to this patch and placement and must be found again for another.
+  and listed in `flow/eco_functional_named.txt` (11 nets and 1 mirrored cell, from the first
+  two routes of run eco-4), so the list belongs to this patch and placement and must be found
+  again for another.
 - The bench drives a ring reset inside the wait after a core reset only at the two points
   that the interface document defines, not in the band between them where either outcome is
   allowed.
