@@ -127,3 +127,13 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck); 690 nets rerouted against 691
      - 7,594 standard cells
+   * - `eco-4 <eco-4.rst>`_
+     - b7285a5 with the cones fix, then b39c748
+     - functional ECO with the fixed cones script; the committed named list repeats its layout
+       with one route; frozen and rtl checks only
+     - +32.2 (stage's rounds)
+     - 0
+     - +4.7 (stage's rounds)
+     - 0
+     - 0 (router); 372 nets rerouted against 372
+     - 7,581 standard cells

@@ -57,10 +57,10 @@ command's rtl check fails on the ECO netlist because of the new flop's scan link
 mode alone uses, in both ECOs, and it stays open in `signoff/pending` as a fault of the
 command, with equiv and a run on the resynthesized netlist standing in. Because the release
 bars allow nothing open, 1.1 is not signed off. The hand-off views under `handoff/` are those
-of run eco-4's layout, and release 1.0.1's stay in its commit. `runs/eco-3.png` draws the
-larger ECO's layout with its 376 new cells marked.
+of run eco-4's layout, and release 1.0.1's stay in its commit. `runs/eco-4.png` draws that
+layout with its 200 new cells marked.
 
-![ECO layout of run eco-3 with the new cells marked](runs/eco-3.png)
+![ECO layout of run eco-4 with the new cells marked](runs/eco-4.png)
 
 ## Targets and results
 
