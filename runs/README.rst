@@ -137,3 +137,13 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router); 372 nets rerouted against 372
      - 7,581 standard cells
+   * - `signoff-7 <signoff-7.rst>`_
+     - ab44060, fresh clone, empty build folder, ``--release``
+     - release run of release 1.1's candidate: release 1.0.1's layout SIGNOFF PASS; ECO layout
+       31 checks passed, rtl failed (open as a fault of the command), so 1.1 is not declared
+     - +32.2 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck); 372 nets rerouted against 372
+     - 7,581 standard cells

@@ -28,7 +28,7 @@ database::
     make eco-final NUM_CORES=8
 
 The stage took 37 minutes, the synthesis of the patched RTL included, with one scratch route
-of 16.9 minutes.
+of 16.2 minutes.
 
 The cones
 ---------
@@ -134,7 +134,7 @@ Before and after
      - 372 (372)
    * - ECO stage time
      - 43 minutes after the synthesis, 20 of them routing
-     - 37 minutes with the synthesis, 16.9 of them routing (repeat)
+     - 37 minutes with the synthesis, 16.2 of them in the scratch route (repeat)
    * - setup in the stage's rounds, full and reduced / shift
      - +32.2 / +1,766.9 ps
      - +32.2 / +1,767.1 ps

@@ -50,15 +50,19 @@ longer waits 200 ns (the specification's *Configuration after a core reset*, des
 rows 16 to 22). The RTL and bench change is the patch `eco/hold_config.patch`, which
 `make eco-tree` applies to a copy, since `rtl/` stays frozen at release 1.0.1. The ECO stage
 routes the changed nets with every other net held (run eco-3). With the fixed cones script
-(run eco-4) it copies 199 cone cells instead of 375, adds 200 cells, sweeps 41 gates, moves
-none and routes 372 nets again, which meets every ECO target of its frozen check. Judged by
-`signoff/tpa_top_eco.toml` in run eco-3, the larger ECO passed every check but one. The
-command's rtl check fails on the ECO netlist because of the new flop's scan link, which scan
-mode alone uses, in both ECOs, and it stays open in `signoff/pending` as a fault of the
-command, with equiv and a run on the resynthesized netlist standing in. Because the release
-bars allow nothing open, 1.1 is not signed off. The hand-off views under `handoff/` are those
-of run eco-4's layout, and release 1.0.1's stay in its commit. `runs/eco-4.png` draws that
-layout with its 200 new cells marked.
+(run eco-4) it copies 199 cone cells, adds 200 cells, sweeps 41 gates, moves none and routes
+372 nets again. Its release run, signoff-7, was made from a fresh clone of commit ab44060 with
+an empty build folder and the locked folder beside it (`make signoff NUM_CORES=12
+SIGNOFF_ARGS=--release`). In that run release 1.0.1's layout ended `SIGNOFF PASS` with the
+release bars. The ECO layout passed 31 checks, the lock check, rebuilt, frozen and the ECO's
+goals among them, and every own check passed. It failed one: the command's rtl check, which
+fails on the ECO netlist because of the new flop's scan link, a path that only scan mode uses.
+That item stays open in `signoff/pending` as a fault of the command, with equiv and a run on
+the resynthesized netlist standing in. The release bars allow nothing open, so the run ended
+`SIGNOFF FAIL` and 1.1 is not declared. The hand-off views under `handoff/` are those of this
+layout (rebuilt, 18 of 18), and release 1.0.1's stay in its commit. `runs/eco-4.png` draws
+the layout with its 200 new cells marked; the release run's GDS draws the same picture byte
+for byte.
 
 ![ECO layout of run eco-4 with the new cells marked](runs/eco-4.png)
 
@@ -93,19 +97,19 @@ in the modes full, reduced and shift at SS, TT and FF, and by the project's own 
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
-The layout of release 1.1, the ECO on that database, was judged in run eco-3 (commit
-b7285a5, in the project's build folder, not a release run). Every check passed but rtl, which
-is open as a fault of the command, and the own checks passed.
+The layout of release 1.1, the ECO on that database, was judged in run signoff-7, the release
+run of commit ab44060 from a fresh clone. Every check passed but rtl, which is open as a fault
+of the command, and every own check passed.
 
-| target | specification | measured on the ECO layout (eco-3) | check |
+| target | specification | measured on the ECO layout (signoff-7) | check |
 |---|---|---|---|
-| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 376 added, 50 removed, 0 resized | frozen, goals |
-| nets rerouted | at most 691, what the patch touches and the router named | 690 | goals |
+| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 200 added, 41 removed, 0 resized | frozen, goals |
+| nets rerouted | at most 372, what the patch touches and the router named | 372 | goals |
 | equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | 10,204 register inputs proved equal; resynthesized netlist equal to the RTL | equiv, rtl |
-| core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF; +1,807.8 ps in shift | slack |
+| core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF; +1,808.1 ps in shift | slack |
 | hold | no negative slack | +17.9 ps at SS, +10.8 at TT, +4.7 at FF | slack |
 | first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 72.6 ns, 69.0 to 77.7 ns | bench |
-| size | about 50,000 placed instances | 49,792 placed cells and 18 macros | placement |
+| size | about 50,000 placed instances | 49,625 placed cells and 18 macros | placement |
 | static IR drop, power | 3% per rail | 2.45%, 123.4 mW at TT | ir, power |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | coverage, mutants |
 | scan | 16 chains, each in one domain | 16 chains, 10,064 scan flops, the new flop in chain 3 | scan shift |
@@ -119,8 +123,9 @@ constraints of the three modes, the flow from RTL to GDS with its post-route ECO
 the hand-off views, whose Liberty models carry the block's on-chip variation. The layout
 built from an empty build folder in a fresh clone of the release commit passes the whole
 sign-off run in every mode and corner with the release bars (`SIGNOFF PASS`, run signoff-5)
-and every own check. This commit still builds that layout and passes its sign-off run
-(signoff-6), while the committed hand-off views are now those of release 1.1's layout.
+and every own check. This commit still builds that layout, which passed the sign-off command
+with the release bars again in run signoff-7, while the committed hand-off views are now
+those of release 1.1's layout.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
 and the macros have typical timing views only. The capacity floor rests on 1,562 swept
@@ -132,8 +137,9 @@ Release 1.1: the behaviour after a core reset is specified and reviewed (design 
 1.0.1's figures, the bench fails on release 1.0.1's RTL, and the functional ECO stage builds
 a layout from release 1.0.1's database with no start cell moved and only the patch's nets and
 16 held neighbours routed again (run eco-4), which meets every ECO target of the frozen check.
-Open: the command's rtl check on the ECO netlist (`signoff/pending`), and a release run from a
-fresh clone that ends SIGNOFF PASS. Release 1.1 has not been declared.
+Its release run from a fresh clone (signoff-7) passed every check and own check but the
+command's rtl check on the ECO netlist, which stays open (`signoff/pending`). Release 1.1 has
+not been declared.
 
 ## Building and testing
 
