@@ -151,8 +151,9 @@ It runs the sign-off command on the sources, bench, coverage and mutants, and on
 and bench of the ECO's patched copy, the flow through placement, the early sign-off run on
 the placed database, the floorplan, crossing bounds and power grid checks and the clock mux
 check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit 3be3a8e, with an empty `HOME`, it took 29 minutes beside another run on
-a machine about twice as slow as the earlier one, and ended with `ci: 8 passed, 0 failed`.
+fresh clone of commit 4cb34e4, whose code and scripts are those of this commit, `.ci/run` with
+an empty `HOME` took 22.5 minutes with the machine otherwise idle, and ended with
+`ci: 8 passed, 0 failed`.
 
 | target | what it does |
 |---|---|
