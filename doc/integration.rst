@@ -28,10 +28,12 @@ first grant after the reset only after one of the two.
 ``pcie_rst_n`` goes with the reset of the controller's data-link layer. Whole packets in
 both buffers survive it. The packet being received on ``pcie_in`` is lost, and so is what
 has already left the receive buffer toward ``pcie_out``, at most 14 beats as the
-specification derives. ``ring_rst_n`` can be used alone at any time. It returns the
-registers to their reset values but leaves the tunnel running with its last configuration,
-so firmware must write ``CONTROL`` and ``HOP_ID`` again after a ring reset. A ring reset
-that overlaps the wait after a core reset holds the tunnel until the ring is released.
+specification derives. ``core_rst_n`` must come with a reset of the controller's data-link
+layer as well, because it cuts packets on both PCIe streams. ``ring_rst_n`` can be used
+alone at any time. It returns the registers to their reset values but leaves the tunnel
+running with its last configuration, so firmware must write ``CONTROL`` and ``HOP_ID``
+again after a ring reset. A ring reset that overlaps the wait after a core reset holds the
+tunnel until the ring is released.
 
 After a core reset the ring side sends the configuration it holds to the core again, and
 the tunnel waits for it. We grant no credit and send no tunneled packet until the written
@@ -46,7 +48,8 @@ configuration has landed through the ring side. If ``ring_rst_n`` is released af
 
 Every reset is asynchronous and is released through the block's own synchronizers. Hold
 each one low for at least two cycles of the slowest clock it reaches (20 ns for
-``core_rst_n`` and ``ring_rst_n``), and keep all clocks running when a reset is released.
+``core_rst_n`` and ``ring_rst_n``), and keep the clocks that the mode uses running when a
+reset is released.
 
 
 Rate selects
@@ -55,15 +58,17 @@ Rate selects
 ``rate_sel_pcie`` and ``rate_sel_usb`` come from the dock's firmware-controlled clock
 register. They are static for timing and are held by case analysis in each mode. Firmware
 changes them only with both links idle and always both together, both to 0 for full mode
-or both to 1 for reduced mode. A mix of the two is not a signed-off mode. Idle means that no beat
-moves on any stream port and that both buffers are empty, for example with both
+or both to 1 for reduced mode. A mix of the two is not a signed-off mode. Idle means that
+no beat moves on any stream port and that both buffers are empty, for example with both
 controllers quiet. Both input clocks of each mux must be running while its select changes,
 because the mux stops the old clock on that clock's own falling edge before it starts the
-new one. Traffic may start again 100 ns after the change, and the selects must then stay
-for at least 100 ns before they change again. Each mux hands over between its inputs
-through synchronizers in both clock domains, and a select that turns back within about
-30 ns of its last change can find both enables high for a few nanoseconds. The netlist
-simulation of the muxes saw pulses down to 0.10 ns in that case.
+new one. Both inputs run from power-up. Once a mux has settled, its unused input may stop
+in full and reduced mode, and must run again before its select changes. Traffic may start
+again 100 ns after the change, and the selects must then stay for at least 100 ns before
+they change again. Each mux hands over between its inputs through synchronizers in both
+clock domains, and a select that turns back within about 30 ns of its last change can find
+both enables high for a few nanoseconds. The netlist simulation of the muxes saw pulses
+down to 0.10 ns in that case.
 
 The selects are not ring registers, so no reset of this block moves a clock mux.
 

@@ -96,7 +96,8 @@ The top level has one parameter, ``FIFO_DEPTH``, which is 8 and must be even, fr
      - in
      - 1
      -
-     - scan shift enable, read once the chains are stitched
+     - scan shift enable and the clock gates' test enable, which must be 0 in full and
+       reduced mode
    * - ``scan_in``
      - in
      - 16
@@ -151,7 +152,8 @@ The top level has one parameter, ``FIFO_DEPTH``, which is 8 and must be even, fr
      - out
      - 1
      - pcie_clk
-     - the far end asks to leave L1, a level until ``pcie_pm_l1_req`` falls
+     - asks the controller to leave L1 after the far end's exit-L1 packet, a segment
+       with a bad HEC or a USB4 reset, a level until ``pcie_pm_l1_req`` falls
    * - ``usb_in_data``
      - in
      - 128
@@ -381,7 +383,8 @@ core or USB4 reset, less the segments received, are at most 64.
 ``usb_credit_in_valid`` and ``usb_credit_in_count`` bring the far end's grants. The adapter
 takes every grant in the cycle that it arrives, except while the USB4 side is in reset,
 when grants are ignored. The far end must not hold more than 64 of our credits
-outstanding, and the outcome beyond that is not specified.
+outstanding, and the outcome beyond that is not specified. The far end must grant each
+credit as its slot frees, without holding it back for a batch.
 
 Timing
 ------
@@ -422,20 +425,28 @@ The adapter emulates L1 toward the controller with three levels on pcie_clk.
 #. The controller raises ``pcie_pm_l1_req`` and holds it for as long as it stays in L1.
 #. When ``CONTROL.l1_enable`` is 1, the adapter waits until its transmit side is idle
    (no partial packet in the parser and an empty transmit buffer) and until it holds a
-   credit, then sends an enter-L1 link-state packet and raises ``pcie_pm_l1_ack``. With
-   ``l1_enable`` at 0 the acknowledge never rises.
+   credit, then sends an enter-L1 link-state packet and raises ``pcie_pm_l1_ack``. Beats
+   still in the PCIe receive FIFO do not count, so a packet whose last beat moved on
+   ``pcie_in`` up to 3 pcie_clk and 6 core_clk cycles before the request may leave after
+   the enter-L1 packet. With ``l1_enable`` at 0 the acknowledge never rises. A request
+   that is held while ``l1_enable`` turns from 0 to 1 is taken then.
 #. The controller lowers ``pcie_pm_l1_req`` to leave L1. The adapter sends an exit-L1
    packet if it had sent an enter-L1 packet, and lowers ``pcie_pm_l1_ack`` and
    ``pcie_pm_exit`` within 4 core cycles and 4 pcie_clk cycles.
 #. An exit-L1 packet from the far end that arrives while ``pcie_pm_l1_ack`` is high
-   raises ``pcie_pm_exit``, which stays high until ``pcie_pm_l1_req`` falls.
+   raises ``pcie_pm_exit``, which stays high until ``pcie_pm_l1_req`` falls. A segment
+   with a bad HEC and a USB4 reset raise it too, since either may have lost the far end's
+   exit-L1 packet.
 
 If the request falls before the enter-L1 packet has been committed, that packet is still
-sent, the exit-L1 packet follows it, and the acknowledge stays low. The order in which
-``pcie_pm_l1_ack`` rises and the enter-L1 packet appears on ``usb_out`` is free, but the
-acknowledge never rises without that packet. ``pcie_pm_exit`` is high only while
-``pcie_pm_l1_req`` is high. The adapter does not hold back receive traffic in L1, and
-packets from the far end are offered on ``pcie_out`` as usual.
+sent, the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on
+the core's copy of the request, so a request that falls just before the commit can still
+give ``pcie_pm_l1_ack`` a short pulse, which ends within 4 core cycles and 4 pcie_clk
+cycles of the fall. The order in which ``pcie_pm_l1_ack`` rises and the enter-L1 packet
+appears on ``usb_out`` is free, but the acknowledge never rises without that packet.
+``pcie_pm_exit`` is high only while ``pcie_pm_l1_req`` is high. The adapter does not hold
+back receive traffic in L1, and packets from the far end are offered on ``pcie_out`` as
+usual.
 
 Enter-L1 and exit-L1 packets from the far end set and clear ``LINK_STATUS.remote_l1``.
 ``LINK_STATUS.local_l1`` follows ``pcie_pm_l1_ack``.
@@ -562,12 +573,15 @@ effect without a ring write. The tunnel waits for them. It grants no credit, sen
 tunneled packet and takes no L1 request before they are in effect, so no packet is checked
 against the reset values or sent with them. If ``ring_rst_n`` is also low and is released
 later, the tunnel waits for that release and runs on what the ring holds then. The first
-grant marks the end of the wait, within the bound under *Resets at the ports*. A ring reset
-that falls inside the wait leaves the core with the reset values if it comes before ring_clk
-edge 3 after the core's release, and with the written values if it comes more than 4
-core_clk cycles after edge 4. Either can happen in between. As after any ring reset, the
-ring then reads the reset values, and firmware must write both registers again. A ring reset alone returns both registers to their reset values as read on the
-ring, while the core keeps the configuration it had and sees no update.
+grant comes within 3 core_clk and 4 usb_clk cycles of the end of the wait, so a tunneled
+packet or ``pcie_pm_l1_ack`` can come just before it. Its bound from the release is given
+under *Resets at the ports*. A ring reset that falls inside the wait leaves the core with
+the reset values if it comes before ring_clk edge 3 after the core's release, and with the
+written values if it comes more than 4 core_clk cycles after edge 4. Either can happen in
+between. As after any ring reset, the ring then reads the reset values, and firmware must
+write both registers again. A ring reset alone returns both registers to their reset
+values as read on the ring, while the core keeps the configuration it had and sees no
+update.
 
 ``FRAMING_ERRORS`` counts every DW that is a framing error. ``RX_DROPS`` counts every
 tunneled segment that the decapsulator discards, the stored segments of a dropped packet
@@ -595,7 +609,8 @@ Resets at the ports
 
 Resets are asserted asynchronously and released through the adapter's own synchronizers.
 Each reset must be held low for at least two cycles of the slowest clock it reaches, with
-those clocks running, and every clock must run when a reset is released.
+those clocks running, and the clocks that the mode uses must run when a reset is
+released.
 
 .. list-table::
    :header-rows: 1
@@ -695,8 +710,9 @@ edge 5 after the release of ``usb_rst_n``.
        packet is sent after the reset, in order, once credits arrive. Grants on
        ``usb_credit_in`` are ignored, and transmit credits are 0 until the far end grants
        again. After the reset we grant the free receive slots, then the occupied ones as
-       they drain. ``LINK_STATUS.remote_l1`` is cleared. The PCIe side keeps running, and
-       ``pcie_in_ready`` falls once the transmit buffer is full.
+       they drain. ``LINK_STATUS.remote_l1`` is cleared. If our side is in L1,
+       ``pcie_pm_exit`` rises. The PCIe side keeps running, and ``pcie_in_ready`` falls
+       once the transmit buffer is full.
    * - ``core_rst_n``
      - every stream valid and ready, ``pcie_pm_l1_ack``, ``pcie_pm_exit``,
        ``usb_credit_out_valid``
@@ -713,9 +729,9 @@ edge 5 after the release of ``usb_rst_n``.
        tunnel does not notice.
 
 A core or USB4 reset must come with a path reset at the far end, as the integration notes
-state. Apart from the exit-L1 packet of a PCIe reset in L1 and the reload of the written
-configuration after a core reset, a reset never shows as a configuration update or an L1
-event.
+state. Apart from the exit-L1 packet of a PCIe reset in L1, the rise of ``pcie_pm_exit``
+at a USB4 reset in L1 and the reload of the written configuration after a core reset, a
+reset never shows as a configuration update or an L1 event.
 
 
 Where requests meet

@@ -534,7 +534,8 @@ must be 0 and the length must be 1 to 64. A link-state packet needs a length of 
 marks set and a state of 01 or 10. The number of beats up to the last mark must match the
 length, ``ceil((length + 1)/4)``. A segment that is not the last of its packet must carry
 64 DWs. A segment with first = 0 needs an open packet, and a segment with first = 1 needs
-none. A packet's kind is taken from its first segment.
+none. A packet's kind is taken from its first segment, and a later segment with a kind
+that differs from the open packet's fails the check.
 
 After a bad HEC the length field cannot be trusted, so the decapsulator discards beats up
 to the last mark. After any drop it must also not take the later segments of the dropped
@@ -568,32 +569,39 @@ Drop rules
      - none for this segment, one per stored segment of the open packet
      - ``PROTOCOL_ERRORS``, ``RX_DROPS``
    * - good HEC but another check fails (HopID, kind, reserved bit, length, beat count,
-       short segment that is not the last, first = 0 with no open packet, link-state
-       payload)
+       short segment that is not the last, first = 0 with no open packet, a kind that
+       differs from the open packet's, link-state payload)
      - discard the segment and drop the open packet
      - one for this segment and one per stored segment of the open packet
      - ``PROTOCOL_ERRORS``, ``RX_DROPS``
    * - good header with first = 1 while a packet is open
      - drop the open packet, then take this segment as the start of a new one
      - one per stored segment of the old packet
-     - ``PROTOCOL_ERRORS``, ``RX_DROPS``
+     - ``PROTOCOL_ERRORS``, ``RX_DROPS``. ``PROTOCOL_ERRORS`` advances by one when
+       this segment's header fails another check, and by two when its header passes and
+       its beat count then fails.
    * - good link-state packet
      - report the state to the credit and link-state unit
      - one
      - none
+
+The first row that applies decides, in the order bad HEC, no credit held, resynchronizing,
+other checks. A segment with a bad HEC that arrived without a credit returns none.
 
 Dropping a packet frees nothing in the receive buffer, because its slots were never
 committed. Its credits go back one per cycle.
 
 ``RX_DROPS`` counts tunneled segments, not PCIe packets. It advances by one for every
 segment that the decapsulator discards: a segment with a bad HEC, a segment that fails any
-other check (HopID, kind, reserved bit, length, beat count, a short segment that is not the
-last, first = 0 with no open packet, a malformed link-state packet, a segment that arrives
-without a credit), every segment discarded while resynchronizing, and every segment of the
-open packet that was already stored when that packet is dropped. Data segments that are
-delivered and good link-state packets are not counted, so outside resets the segments
-received equal those delivered, those consumed as link state and ``RX_DROPS``. Segments
-lost to a reset are not counted.
+other check (HopID, kind, reserved bit, length, beat count, a short segment that is not
+the last, first = 0 with no open packet, a kind that differs from the open packet's, a
+malformed link-state packet, a segment that arrives without a credit), every segment
+discarded while resynchronizing, and every segment of the open packet that was already
+stored when that packet is dropped. Data segments that are delivered and good link-state
+packets are not counted, so outside resets the segments received equal those delivered,
+those consumed as link state and ``RX_DROPS``. Segments lost to a reset are not counted. A
+segment that a reset cuts after its header beat may or may not be counted in
+``HEC_ERRORS``, ``PROTOCOL_ERRORS`` and ``RX_DROPS``.
 
 As an example, a 640-byte packet is sent as segments of 256, 256 and 128 bytes and
 segment 2 has a bad HEC. Segment 1 is stored, segment 2 is discarded up to its last mark
@@ -612,12 +620,15 @@ The credit and link-state unit emulates L1 toward the controller and tells the f
 about it with link-state packets. When the controller raises ``pcie_pm_l1_req`` and
 ``CONTROL.l1_enable`` is 1, the unit waits until the transmit side is idle (the parser
 holds no partial packet and the transmit buffer is empty) and asks the encapsulator for an
-enter-L1 packet. When the packet is committed to be sent, which spends its credit, the
-unit raises ``pcie_pm_l1_ack``. When the controller lowers the request, the unit sends an
-exit-L1 packet (only if it had sent the enter-L1 packet) and lowers the acknowledge. If the
+enter-L1 packet. A request that is held while ``l1_enable`` turns from 0 to 1 is taken
+then. When the packet is committed to be sent, which spends its credit, the unit raises
+``pcie_pm_l1_ack``. When the controller lowers the request, the unit sends an exit-L1
+packet (only if it had sent the enter-L1 packet) and lowers the acknowledge. If the
 request falls before the enter-L1 packet is committed, the enter-L1 packet still goes out,
-the exit-L1 packet follows it, and the acknowledge stays low. The encapsulator sends a
-requested link-state packet ahead of any stored packet that has not started.
+the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on the
+core's copy of the request, so a request that falls just before the commit can still give
+``pcie_pm_l1_ack`` a short pulse. The encapsulator sends a requested link-state packet
+ahead of any stored packet that has not started.
 
 A PCIe reset takes away the controller's request, so a PCIe reset while our side is in L1
 takes it back to L0 as if the request had fallen: the unit sends an exit-L1 packet, which
@@ -632,7 +643,9 @@ reset*), so it is judged against the written ``l1_enable``.
 
 On the receive side, an enter-L1 packet from the far end sets ``remote_l1`` and an
 exit-L1 packet clears it. An exit-L1 packet that arrives while our side is in L1 also
-raises ``pcie_pm_exit``, which stays high until the controller lowers its request. Both
+raises ``pcie_pm_exit``, which stays high until the controller lowers its request. A
+segment with a bad HEC and a USB4 reset raise it too, since either may have lost the far
+end's exit-L1 packet. A wake without cause costs the controller only one L1 exit. Both
 sides can be in L1 at once, and each enters and leaves on its own. The adapter does not
 hold back receive traffic in L1, and packets from the far end are offered on
 ``pcie_out`` as usual.
@@ -822,7 +835,8 @@ through the reset synchronizers below, whose raw input is the AND of both resets
 ``valid`` and ``ready`` that depends on a crossing stays low until both ends are out of
 reset. Each FIFO end learns that the other end is out of reset through a synchronized
 copy of the other end's out-of-reset flop. A receiver ignores a toggle or handshake
-crossing while either end is in reset, so a reset never looks like an event.
+crossing while either end is in reset, so a reset never looks like an event on the
+crossing. A USB4 reset wakes a controller in L1 on purpose (see *Link state and L1*).
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -890,7 +904,8 @@ The table below gives the effect of each reset alone.
        for credits again. Transmit credits go to 0 until the far end grants again after
        its own path reset. The receive side grants exactly the slots that are free when
        its core end leaves reset, and occupied slots as they drain. Every other stored
-       packet in both buffers stays and is sent after the reset, in order.
+       packet in both buffers stays and is sent after the reset, in order. If our side is
+       in L1, ``pcie_pm_exit`` rises (see *Link state and L1*).
    * - ``core_rst_n``
      - Resets the whole tunnel. Everything that the two resets above reset, both
        buffers and all credit counts are cleared, and both ports hold valid and ready
@@ -1832,20 +1847,67 @@ state does not expect is an error. It checks the following.
 * Data. A segment never arrives without a credit, and never lands in an occupied slot.
 * Order. PCIe packets come out whole and in order, or are dropped and counted, and the
   later segments of a dropped packet never start a new one.
-* Deadlock. From every reachable state the credits can all come back and both sides can
-  return to L0.
+* Deadlock. From every reachable state the path can drain with every credit back at its
+  sender.
+* Wake. A controller in L1 is always woken when the far end leaves L1.
 
-The pipeline model has ``tpa_credit_link`` cycle by cycle, with its count registers, the
-registered compares, the Gray counter with its pending count, the USB4 port's difference
-register, and only the stalls and bypasses that this specification states. It checks
-that a compare that is one cycle old never lets the transmit count go below zero, that
-every freed slot steps the counter in the next cycle, and that after a USB4 reset the
-grants equal the free slots.
+The pipeline model has the receive side of ``tpa_credit_link`` and the grant end of the
+USB4 port edge by edge, with the count update and compare register, the pending count, the
+Gray grant counter, the far-held count, the receive buffer's registered count of free
+slots, the two-flop synchronizer and the difference register, and only the stalls and
+bypasses that this specification states. Between two usb_clk edges it takes 3 to 7
+core_clk edges, which covers both functional modes. It checks the same ownership in every
+cycle, that the far-held count never exceeds the slots, and that every freed slot reaches
+the compare register in one core cycle, the Gray counter in the next and
+``usb_credit_out`` within 4 usb_clk edges after that.
 
-The results, the sizes each model ran at and what each leaves out are recorded with the
-models in ``model/README.rst`` and are carried into this section when the runs are done,
-with every decision that the models forced and the test made from each counterexample.
-No model has been run yet.
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Run time
+     - Result
+   * - message
+     - 2 slots in each direction, packets of 1 or 2 segments
+     - 579,960
+     - 21 s
+     - no error
+   * - pipeline
+     - 4 slots, grant counter modulo 8
+     - 149,184
+     - 3 s
+     - no error
+
+Both runs used two threads. The message model sends data in one direction and link-state
+packets in both. With data in both directions it has 5,865,951 states and took 4 minutes
+12 seconds, so ``make model`` runs the one-direction version. The message model lets the
+controller take receive traffic in L1, so it does not check whether receive traffic should
+wake the controller. The pipeline model covers the grant direction only. The transmit
+credits cross the other way with the same kind of Gray counter, and the assertions in
+``tpa_credit_link`` check them in every simulation. Neither model covers the ring
+registers.
+
+The models forced these decisions about what is seen at the ports, and the RTL follows
+them. Each was checked by running the models without it.
+
+* A link-state packet spends one credit, which comes back when the packet is consumed. A
+  segment with a bad header returns one credit, and a dropped packet returns one for each
+  of its stored segments.
+* A link-state packet is never sent between the segments of one packet. Otherwise a bad
+  first segment ends its resynchronization at the link-state packet, and the next segment
+  arrives with no packet open.
+* A segment with a bad HEC and a USB4 reset raise ``pcie_pm_exit`` while our side is in
+  L1, since either may have lost the far end's exit-L1 packet.
+* ``pcie_pm_l1_ack`` rises only if the core's copy of the request is still high when the
+  enter-L1 packet is committed. Otherwise the exit-L1 packet follows at once and the
+  acknowledge stays low.
+* Every freed slot steps the Gray grant counter two core cycles later, and a credit
+  returned in the same cycle waits in the pending count, so every freed slot meets the
+  grant budget. The budget needs 4 usb_clk cycles, because with 3 the pipeline model finds
+  a step that the first synchronizer flop takes one edge late.
+* After a USB4 reset a slot freed in the last cycle of the reset is still granted.
 
 The first design review and its later additions are kept in the *Sieradz-TPA design
 review* document.
