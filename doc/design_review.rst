@@ -6,7 +6,10 @@ The specification was reviewed before any design work by working concrete cases 
 it, and it was changed for every fault shown. Rows 1 to 10 are the first review. Rows 11
 to 14 are a second review of the credit, reset and drop rules, made the same way. Row 16 is
 the fault that the functional ECO of release 1.1 mends, and rows 17 to 22 are the review of
-that change, made on the requirements, the specification and the change alone. Runs of
+that change, made on the requirements, the specification and the change alone. Rows 23 to
+26 are four defects at the ports that the same ECO mends, found by testing the patched RTL
+at the ports, and rows 27 to 30 are the review of their mend, made on the requirements,
+the plan and the change alone. Runs of
 the testbench are named by their ``+test`` value, and checks of the sign-off command by
 their names. A row marked as a sign-off check is judged on a synthesized or placed design,
 so it is covered by a later run of the flow and not by the testbench.
@@ -231,3 +234,90 @@ so it is covered by a later run of the flow and not by the testbench.
        and firmware writes both registers again after any ring reset.
      - core_reset run of the patched bench, ring reset before ring edge 3 and well after
        edge 4 of the wait
+   * - 23
+     - Reduced mode, both sides in L1. The far end's exit-L1 packet moves on ``usb_in``
+       about 9 ns before the controller lowers ``pcie_pm_l1_req``. The request is sampled
+       low at two pcie_clk edges and ``pcie_pm_exit`` rises at the third, 12.0 ns after the
+       fall, because the core sets the exit level from its copy of the request, which is
+       two core_clk flops late.
+     - moderate
+     - The PCIe port gates its ``pcie_pm_exit`` register with the request, so the output
+       is low after every pcie_clk edge that samples the request low. The L1 handshake
+       gives that bound in place of 4 core and 4 pcie_clk cycles.
+     - l1_exit run of the patched bench, the far end's exit-L1 packet swept across the
+       request's fall in 0.5 ns steps in both modes, and a check of the rule after every
+       pcie_clk edge of every run (fault ``tests/cases/eco_fault_exit_ungated.patch``)
+   * - 24
+     - Full mode. A DLLP and a 5 to 12 DW TLP, then ``pcie_rst_n`` low for 4 ns from
+       2.25 ns after the TLP's last beat. One packet leaves on ``usb_out`` and
+       ``TX_PACKETS`` reads 0, since the buffer takes the parser's descriptor at the edge
+       at which the parser's reset clears its count. The same with the link clocks at the
+       core clock's frequency.
+     - minor
+     - The count flop leaves the parser's reset and follows every push that the buffer
+       accepts. The buffer's ready is low in a core reset, which clears it. Of the other
+       hand-overs from a unit under a link reset, the framer and the encapsulator gate
+       their valid with that reset, and a packet that the decapsulator hands to the
+       receive buffer as a USB4 reset begins is counted in ``RX_PACKETS`` when it is sent.
+     - pcie_reset_count run of the patched bench in full mode and at equal clocks, and a
+       check of ``TX_PACKETS`` after the PCIe resets of the resets run (fault
+       ``tests/cases/eco_fault_count_in_reset.patch``)
+   * - 25
+     - ``HOP_ID`` is 0x0123_0456 and in effect. ``ring_rst_n`` is low for 25 ns alone and
+       ``CONTROL`` is then written with the value that the core holds. TLPs leave with
+       HopID 0x001 and far-end packets for 0x123 are dropped, because one update toggle
+       served both registers and the core copied both. Writing ``HOP_ID`` first carries
+       ``l1_enable`` 1 into the core the same way.
+     - serious
+     - One update toggle per register, each with its own synchronizer, and the core copies
+       only the register whose toggle changed. The reload after a core reset flips both.
+       The interface says that the core's copy of each register follows the writes to that
+       register.
+     - ring run of the patched bench, a ring reset followed by a write of ``CONTROL``
+       alone under traffic and by a write of ``HOP_ID`` alone with ``l1_enable`` written 0
+       (fault ``tests/cases/eco_fault_shared_toggle.patch``)
+   * - 26
+     - The core_clk reset synchronizers clear their output flop asynchronously, so a PCIe
+       or USB4 reset reaches the framer, the encapsulator, the credit unit and through them
+       the buffer managers at any point of a core_clk cycle, 3 to 17 logic levels deep. A
+       USB4 reset as the encapsulator starts a packet can leave its descriptor in neither
+       register, and a PCIe reset at the framer's last read of a slot can free it twice or
+       not at all.
+     - serious
+     - In the four core_clk synchronizers only the first flop has the asynchronous clear.
+       The second, the synchronizer of the assertion, takes it at the next edge, so a reset
+       begins at a core_clk edge. The release keeps its edge.
+     - crossings, a sign-off check: the reset entry for core_clk admits only the first
+       flop of each synchronizer, and fails on release 1.0.1's synchronizers (fault
+       ``reset_clear_kept``, which puts the clear back in the ECO layout's database)
+   * - 27
+     - The flop that takes the asynchronous clear of the first stage can go metastable when
+       the clear falls in its sampling window, and it drives the whole reset net at once,
+       so it has only the slack of that net to settle.
+     - minor
+     - None. A reset is a rare event, and the reset nets' setup slack is the flop's time
+       to settle. Listed among the known weaknesses.
+     - not tested; the kit gives no settling constant for its flops
+   * - 28
+     - A core reset that falls close to a ring_clk edge at which the ring takes a status
+       snapshot can leave the ring's copy a mix of the old and the new snapshot, since the
+       ring_clk crossing reset still clears at once and gates that copy's enable.
+     - minor
+     - None. A third flop in ring_clk would delay the first grant after a core reset past
+       its bound of 78.5 ns. The specification's *Resets* states the limit.
+     - not tested
+   * - 29
+     - A core reset while core_clk is stopped never reaches the core ends of the FIFOs, and
+       the PCIe end can leave reset and take beats against a stale read pointer.
+     - minor
+     - None. The interface requires the clocks that a reset reaches to run while it is
+       low.
+     - not tested
+   * - 30
+     - Resets shorter than two cycles of the slowest clock they reach (1 ns ring, core or
+       USB4 pulses) can copy reset values into the core, set ``cfg_loaded`` early or
+       count a stale credit value as a grant.
+     - minor
+     - None. The interface gives the shortest low time of each reset, which these pulses
+       break.
+     - not tested

@@ -431,8 +431,9 @@ The adapter emulates L1 toward the controller with three levels on pcie_clk.
    the enter-L1 packet. With ``l1_enable`` at 0 the acknowledge never rises. A request
    that is held while ``l1_enable`` turns from 0 to 1 is taken then.
 #. The controller lowers ``pcie_pm_l1_req`` to leave L1. The adapter sends an exit-L1
-   packet if it had sent an enter-L1 packet, and lowers ``pcie_pm_l1_ack`` and
-   ``pcie_pm_exit`` within 4 core cycles and 4 pcie_clk cycles.
+   packet if it had sent an enter-L1 packet, and lowers ``pcie_pm_l1_ack`` within 4 core
+   cycles and 4 pcie_clk cycles. ``pcie_pm_exit`` is low after the first pcie_clk edge
+   that samples the request low.
 #. An exit-L1 packet from the far end that arrives while ``pcie_pm_l1_ack`` is high
    raises ``pcie_pm_exit``, which stays high until ``pcie_pm_l1_req`` falls. A segment
    with a bad HEC and a USB4 reset raise it too, since either may have lost the far end's
@@ -444,9 +445,10 @@ the core's copy of the request, so a request that falls just before the commit c
 give ``pcie_pm_l1_ack`` a short pulse, which ends within 4 core cycles and 4 pcie_clk
 cycles of the fall. The order in which ``pcie_pm_l1_ack`` rises and the enter-L1 packet
 appears on ``usb_out`` is free, but the acknowledge never rises without that packet.
-``pcie_pm_exit`` is high only while ``pcie_pm_l1_req`` is high. The adapter does not hold
-back receive traffic in L1, and packets from the far end are offered on ``pcie_out`` as
-usual.
+``pcie_pm_exit`` is high only while ``pcie_pm_l1_req`` is high, so once an edge has
+sampled the request low, ``pcie_pm_exit`` stays low until the request rises again, even
+if the far end's exit-L1 packet arrives in the meantime. The adapter does not hold back
+receive traffic in L1, and packets from the far end are offered on ``pcie_out`` as usual.
 
 Enter-L1 and exit-L1 packets from the far end set and clear ``LINK_STATUS.remote_l1``.
 ``LINK_STATUS.local_l1`` follows ``pcie_pm_l1_ack``.
@@ -531,7 +533,7 @@ Registers
      - ``TX_PACKETS``
      - RO
      - 0
-     - [15:0] packets stored by the parser
+     - [15:0] packets stored in the transmit buffer
    * - 0x05
      - ``RX_PACKETS``
      - RO
@@ -562,8 +564,11 @@ Other addresses read 0 and ignore writes. Unused bits read 0, and writes to read
 registers change nothing. The counters are 16 bits, wrap, and are cleared only by
 ``core_rst_n``.
 
-``CONTROL`` and ``HOP_ID`` are held in the ring domain, and the core uses a copy that
-follows every write within 100 ns after its answer leaves the node. ``HOP_ID`` is written
+``CONTROL`` and ``HOP_ID`` are held in the ring domain. The core's copy of each register
+follows the writes to that register within 100 ns after the answer leaves the node, and
+both copies are reloaded after a core reset. A write of one register leaves the core's copy
+of the other as it is, so after a ring reset the tunnel keeps each value until its register
+is written again. ``HOP_ID`` is written
 only while the tunnel is idle, and a change under traffic has no defined point between the
 segments of a packet.
 
@@ -608,6 +613,9 @@ Resets at the ports
 ===================
 
 Resets are asserted asynchronously and released through the adapter's own synchronizers.
+In the core a reset begins at a core_clk edge, the first after it reaches the core's
+synchronizer, so it acts on all core logic at that one edge wherever in the cycle it
+falls.
 Each reset must be held low for at least two cycles of the slowest clock it reaches, with
 those clocks running, and the clocks that the mode uses must run when a reset is
 released.

@@ -643,7 +643,10 @@ reset*), so it is judged against the written ``l1_enable``.
 
 On the receive side, an enter-L1 packet from the far end sets ``remote_l1`` and an
 exit-L1 packet clears it. An exit-L1 packet that arrives while our side is in L1 also
-raises ``pcie_pm_exit``, which stays high until the controller lowers its request. A
+raises ``pcie_pm_exit``, which stays high until the controller lowers its request. The
+core's copy of the request is several cycles late, so the PCIe port gates
+``pcie_pm_exit`` with the request itself, and the exit never rises once the request has
+fallen. A
 segment with a bad HEC and a USB4 reset raise it too, since either may have lost the far
 end's exit-L1 packet. A wake without cause costs the controller only one L1 exit. Both
 sides can be in L1 at once, and each enters and leaves on its own. The adapter does not
@@ -830,10 +833,25 @@ Resets
 Each domain has its own asynchronous reset port, ``core_rst_n``, ``pcie_rst_n``,
 ``usb_rst_n`` and ``ring_rst_n``, asserted asynchronously and released through
 ``tpa_reset_sync`` (two stages). All other flops use synchronous reset, because ASAP7
-scan flops have none. A reset of either end of a crossing resets both ends, the far end
-through the reset synchronizers below, whose raw input is the AND of both resets. Every
-``valid`` and ``ready`` that depends on a crossing stays low until both ends are out of
-reset. Each FIFO end learns that the other end is out of reset through a synchronized
+scan flops have none.
+
+The core_clk resets reach logic that they do not reset. A PCIe reset, for example, resets
+the parser but reaches the buffer managers' arbiters, SRAM enables and slot counts through
+the framer, and those registers sit from 3 to 17 logic levels from the reset net. A fall
+close to a core_clk edge would reach some of them before the edge and the rest after it,
+and a packet could then be half committed or a slot freed twice. So in the four core_clk
+synchronizers only the first flop has the asynchronous clear. The second flop has none and
+is the synchronizer of the assertion. It takes the cleared first stage at the next core_clk
+edge, so a reset begins at a core_clk edge as well as ending at one. It is released at the
+second edge, like the others. In pcie_clk, usb_clk and ring_clk both flops are cleared at
+once, as the control flops that those resets reach in their domain are all ones that they
+reset. The one exception is the enable of the ring's copy of the status, so a core reset
+that falls close to a ring_clk edge can leave that copy a mix of two snapshots until the
+next snapshot lands.
+
+A reset of either end of a crossing resets both ends, the far end through the reset
+synchronizers below, whose raw input is the AND of both resets. Every ``valid`` and
+``ready`` that depends on a crossing stays low until both ends are out of reset. Each FIFO end learns that the other end is out of reset through a synchronized
 copy of the other end's out-of-reset flop. A receiver ignores a toggle or handshake
 crossing while either end is in reset, so a reset never looks like an event on the
 crossing. A USB4 reset wakes a controller in L1 on purpose (see *Link state and L1*).

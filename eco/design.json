@@ -96,7 +96,9 @@
       "+test=l1",
       "+test=ring",
       "+test=resets",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=l1_exit",
+      "+test=pcie_reset_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,9 +17,15 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR
 # Synthesis recodes the two-bit link_state into flops link_state[0] to [3] and _74572_, so the
 # RTL's link_state[1:0] are link_state[0], link_state[2] and _74572_ here, and pm_ack_level
 # shares their next-state logic.
+ECO_HOP_IDS = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10,u_registers.cfg_tx_hop_id[$(bit)] u_registers.cfg_rx_hop_id[$(bit)])
 ECO_REGISTERS = u_registers.cfg_loaded u_credit_link.grant_step u_credit_link.regrant \
   u_credit_link.tx_credit_ok u_credit_link.link_state[0] u_credit_link.link_state[2] _74572_ \
-  u_credit_link.pm_ack_level
+  u_credit_link.pm_ack_level u_pcie_port.pcie_pm_exit u_ingress_parser.stat_packet \
+  u_registers.config_toggle u_registers.hop_id_toggle u_registers.u_hop_id_toggle_sync.stage \
+  u_registers.u_hop_id_toggle_sync.q u_registers.hop_id_toggle_seen $(ECO_HOP_IDS)
+
+# The core_clk reset synchronizers' output flops, which lose their asynchronous clear
+ECO_REPLACE = $(foreach sync,core core_pcie core_usb core_ring,u_$(sync)_rst_sync.rst_out_n)
 
 # The stage keeps its own thread count, so that it repeats exactly whatever NUM_CORES is
 ECO_THREADS = 8
@@ -34,8 +40,9 @@ ECO_STAGE_ROUND = ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/5_2_eco.rpt ECO_CHANGED=$(
 
 .PHONY: eco-final eco-stage eco-functional eco-functional-route eco-functional-timing eco-functional-finish eco-picture
 
-# The stage runs again only when the content of its inputs or of its start database changes
-ECO_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv)) eco/hold_config.patch $(sort $(wildcard flow/eco_functional*)) flow/eco_repair.tcl \
+# The stage runs again only when the content of its inputs or of its start database changes.
+# Its RTL is the patched copy's, so a change to the patch's bench alone leaves the layout.
+ECO_STAGE_INPUTS = $(sort $(wildcard flow/eco_functional*)) flow/eco_repair.tcl flow/scan.tcl \
   flow/config.mk $(sort $(wildcard constraints/*.sdc))
 ECO_HASH = build/eco/stage/hash
 ECO_STAMP = build/eco/stage/final
@@ -43,7 +50,7 @@ eco-final:
 	$(MAKE) final WORK=$(SIGNOFF_WORK)
 	$(MAKE) eco-tree
 	mkdir -p $(dir $(ECO_HASH))
-	{ sha256sum $(ECO_STAGE_INPUTS) $(SIGNOFF_RESULTS)/6_final.odb; echo "$(DONT_USE) $(ECO_THREADS)"; } > $(ECO_HASH).new
+	{ sha256sum $(ECO_TREE)/rtl/*.sv $(ECO_STAGE_INPUTS) $(SIGNOFF_RESULTS)/6_final.odb; echo "$(DONT_USE) $(ECO_THREADS)"; } > $(ECO_HASH).new
 	if cmp -s $(ECO_HASH).new $(ECO_HASH) && [ -f $(ECO_STAMP) ]; then \
 	  rm $(ECO_HASH).new; \
 	else \
@@ -64,9 +71,10 @@ eco-stage:
 eco-functional:
 	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(ECO_SYNTH)/results/asap7/tpa_top/base/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(ECO_SYNTH)/results/asap7/tpa_top/base/1_1_yosys_canonicalize.rtlil $(ECO_RESULTS)/
 	python3 flow/eco_functional_cones.py --liberty $(ECO_LIBERTY) \
 	  --old $(SIGNOFF_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
-	  --expect $(ECO_REGISTERS) --work $(ECO_OBJECTS)/cones \
+	  --expect $(ECO_REGISTERS) --replace $(ECO_REPLACE) --work $(ECO_OBJECTS)/cones \
 	  --report $(ECO_REPORTS)/eco_cones.rpt --tcl $(ECO_OBJECTS)/eco_cones.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_2_eco_functional \
 	  ECO_INPUT=$(CURDIR)/$(ECO_START) ECO_CONES=$(CURDIR)/$(ECO_OBJECTS)/eco_cones.tcl \

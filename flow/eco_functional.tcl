@@ -1,6 +1,7 @@
 # Functional ECO of release 1.1 on the routed database of release 1.0.1: the fan-in cones of the
 # changed registers are copied from the patched netlist, the gates that no longer drive anything
-# are swept, the new flop joins the core_clk tree and a core_clk chain, and the new cells are
+# are swept, flops that lose their asynchronous clear are replaced in place, new flops join
+# their clock's tree and, outside the synchronizers, a chain of that clock, and the new cells are
 # placed around locked start cells. The nets whose pins changed lose their wires and get new
 # global routes; eco-functional-route (flow/eco_functional.mk) routes them in detail with every
 # other net held. The names of the new cells and of the changed nets go to ECO_CELLS and ECO_NETS.
@@ -65,19 +66,32 @@ proc touch {net} {
   }
 }
 
-# New registers get the scan twin of their synthesized flop
+# New registers get the scan twin of their synthesized flop, but for those of the synchronizers
 source [file join [file dirname [info script]] scan.tcl]
+set plain_prefixes [plain_flop_prefixes]
+proc is_plain {name} {
+  foreach prefix $::plain_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set new_cells {}
 foreach entry $cone_registers {
-  lassign $entry register instance master pins is_new
+  lassign $entry register instance master pins is_new clock
   if {$is_new} {
-    set twin [scan_twin $master]
-    if {$twin eq ""} {
-      utl::error FLW 951 "$register ($master) has no scan twin"
+    set cell $master
+    if {![is_plain $instance]} {
+      set cell [scan_twin $master]
+      if {$cell eq ""} {
+        utl::error FLW 951 "$register ($master) has no scan twin"
+      }
     }
-    set inst [odb::dbInst_create $block [$db findMaster $twin] [database_name $instance]]
+    set inst [odb::dbInst_create $block [$db findMaster $cell] [database_name $instance]]
     lappend new_cells $inst
-    note "new register [$inst getName] ($twin)"
+    note "new register [$inst getName] ($cell)"
   }
 }
 
@@ -244,6 +258,40 @@ foreach entry $swept {
   note "  swept [lindex $entry 0] ([lindex $entry 1])"
 }
 
+# Flops that lose their asynchronous clear and set: the plain flop takes the old one's place,
+# clock, data and output, and the clear and set nets lose a load
+set replaced_cells {}
+foreach entry $replaced_registers {
+  lassign $entry release instance master
+  set old [find_inst $release]
+  set location [$old getLocation]
+  set orient [$old getOrient]
+  set pin_nets {}
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set pin_nets [[$iterm getMTerm] getName] $net
+      touch $net
+    }
+  }
+  odb::dbInst_destroy $old
+  set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $instance]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 958 "Cannot create $instance ($master)"
+  }
+  foreach pin {CLK D QN} {
+    if {![dict exists $pin_nets $pin] || [$inst findITerm $pin] eq "NULL"} {
+      utl::error FLW 959 "$release has no net on $pin for $instance"
+    }
+    [$inst findITerm $pin] connect [dict get $pin_nets $pin]
+  }
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend replaced_cells $inst
+  note "$release replaced by [$inst getName] ($master) in its place"
+}
+
 # First places: the centre of what each new cell connects to, spread over a few passes
 # so that cells between new cells settle too
 set placed {}
@@ -284,22 +332,26 @@ foreach inst $new_cells {
     utl::error FLW 954 "[$inst getName] connects to no placed cell"
   }
 }
+lappend new_cells {*}$replaced_cells
 
-# Clock and scan of a new register: the leaf net and chain of the nearest core_clk scan flop
-# of the same edge. The new flop follows that flop in its chain.
+# Clock and scan of a new register: the leaf net of the nearest scan flop of its clock and
+# edge, and that flop's chain, which the new flop joins right after it
 source [file join [file dirname [info script]] eco_functional_scan.tcl]
 foreach entry $cone_registers {
-  lassign $entry register instance master pins is_new
+  lassign $entry register instance master pins is_new clock
   if {!$is_new} {
     continue
   }
   set inst [find_inst $instance]
-  set neighbour [nearest_scan_flop $inst core_clk]
+  set neighbour [nearest_scan_flop $inst $clock]
   [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  foreach pin {CLK SE} {
-    touch [[$inst findITerm $pin] getNet]
+  touch [[$inst findITerm CLK] getNet]
+  if {[is_plain $instance]} {
+    note "[$inst getName]: clock [[[$inst findITerm CLK] getNet] getName], no scan"
+    continue
   }
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  touch [[$inst findITerm SE] getNet]
   foreach net [insert_after_in_chain $neighbour $inst] {
     touch $net
   }

@@ -4,7 +4,8 @@
 Compares every register's next-state function in the release netlist and the patched one by
 random simulation over matched register outputs, ports and macro outputs, and writes the
 fan-in cones of the changed and new registers of the patched netlist as a Tcl file for
-flow/eco_functional.tcl.
+flow/eco_functional.tcl. A register whose flop loses its asynchronous pins is compared on the
+pins that both flops have, and goes to the Tcl file as a flop to replace.
 """
 
 import argparse
@@ -366,6 +367,8 @@ def main():
     parser.add_argument("--new", required=True, help="patched netlist")
     parser.add_argument("--expect", nargs="+", required=True,
                         help="registers that the RTL change touches")
+    parser.add_argument("--replace", nargs="*", default=[],
+                        help="registers whose flop loses its asynchronous clear and set")
     parser.add_argument("--work", required=True, help="folder for the proof")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", required=True)
@@ -448,6 +451,19 @@ def main():
         lines.append(f"ERROR: only in the release netlist: {name}")
         status = 1
 
+    # Flops that lose their asynchronous pins keep every other pin
+    replaced = set(args.replace)
+    for name in sorted(replaced):
+        if name not in common:
+            lines.append(f"ERROR: {name} is not a register of both netlists")
+            status = 1
+            continue
+        old_pins = set(old.instances[old.registers[name]][1])
+        new_pins = set(new.instances[new.registers[name]][1])
+        if not new_pins < old_pins or not old_pins - new_pins <= {"RESETN", "SETN"}:
+            lines.append(f"ERROR: {name} has pins {sorted(new_pins)} in the patched netlist, not those of the release netlist less its clear and set")
+            status = 1
+
     # Next-state functions: random patterns find most differences, and a SAT proof over
     # every other register input of both netlists finds the rest, one counterexample a round
     matched = {name: old.registers[name] for name in common}
@@ -461,11 +477,13 @@ def main():
     for name in sorted(matched):
         old_master, old_pins = old.instances[matched[name]]
         new_master, new_pins = new.instances[matched_new[name]]
-        if cell_function(old_master) != cell_function(new_master):
+        if name in replaced:
+            lines.append(f"replaced: {name}, a {old_master} in the release netlist and a {new_master} in the patched one")
+        elif cell_function(old_master) != cell_function(new_master):
             lines.append(f"ERROR: {name} is a {old_master} in the release netlist and a {new_master} in the patched one")
             status = 1
         for pin in old_pins:
-            if old.direction(old_master, pin) != "input":
+            if old.direction(old_master, pin) != "input" or pin not in new_pins:
                 continue
             for index, (old_net, new_net) in enumerate(zip(old_pins[pin], new_pins[pin])):
                 if old.evaluate(old_net, old_values) != new.evaluate(new_net, new_values):
@@ -476,6 +494,10 @@ def main():
 
     release = cone_network(old, matched, {}, "release:")
     patched = cone_network(new, matched_new, key_map, "patched:")
+    for output in [name for name in release[1] if name not in patched[1]]:
+        register = output[len("next:"):].rpartition("/")[0]
+        if register in replaced:
+            del release[1][output]
     leaves_of_both = release[0] | patched[0]
     import subprocess
     for round_number in range(1, 21):
@@ -563,12 +585,19 @@ def main():
         handle.write("set cone_registers {\n")
         for name, instance, master, pins in targets:
             pin_list = " ".join(f"{tcl_word(pin)} {tcl_word(net)}" for pin, net in sorted(pins.items()))
-            handle.write(f"  {{{tcl_word(name)} {tcl_word(instance)} {master} {{{pin_list}}} {int(name in added)}}}\n")
+            clock = ""
+            if name in added:
+                clock = new.instances[instance][1].get("CLK", [""])[0]
+            handle.write(f"  {{{tcl_word(name)} {tcl_word(instance)} {master} {{{pin_list}}} {int(name in added)} {tcl_word(clock)}}}\n")
         handle.write("}\nset cone_cells {\n")
         for name in sorted(cells):
             master, pins = new.instances[name]
             pin_list = " ".join(f"{pin} {tcl_word(nets[0])}" for pin, nets in sorted(pins.items()))
             handle.write(f"  {{{tcl_word(name)} {master} {{{pin_list}}}}}\n")
+        handle.write("}\nset replaced_registers {\n")
+        for name in sorted(replaced):
+            instance = new.registers[name]
+            handle.write(f"  {{{tcl_word(old.registers[name])} {tcl_word(instance)} {new.instances[instance][0]}}}\n")
         handle.write("}\nset cone_leaves {\n")
         for net, key in sorted(leaves.items()):
             kind, _, reference = key.partition(":")

@@ -1,6 +1,6 @@
 # Scan chain edits of the functional ECO
 
-# Nearest rising-edge scan flop on a leaf net of the clock's register tree
+# Nearest rising-edge scan flop on a leaf net of the clock's tree
 proc nearest_scan_flop {inst clock} {
   lassign [$inst getLocation] x y
   set best ""
@@ -10,7 +10,8 @@ proc nearest_scan_flop {inst clock} {
       continue
     }
     set net [[$other findITerm CLK] getNet]
-    if {$net eq "NULL" || ![string match clknet_leaf_*_${clock}_regs [$net getName]]} {
+    if {$net eq "NULL" || !([string match clknet_leaf_*_${clock}_regs [$net getName]]
+        || [string match clknet_leaf_*_${clock} [$net getName]])} {
       continue
     }
     if {[scan_successors [[$other findITerm QN] getNet]] eq ""} {

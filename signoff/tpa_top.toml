@@ -41,7 +41,7 @@ reason = "scan flops are swapped in at the floorplan and stitched after the firs
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
-reason = "each domain reset asserts asynchronously and is released through a two-stage reset synchronizer in every domain that it reaches"
+reason = "each domain reset is released through a two-stage reset synchronizer in every domain that it reaches, while its assertion passes no synchronizer and reaches the logic at any point of a clock cycle"
 
 [[crossing]]
 scheme = "synchroniser"

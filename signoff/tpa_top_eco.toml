@@ -77,10 +77,20 @@ reason = "scan flops are swapped in at the floorplan and stitched after the firs
 
 # Clock-domain crossings
 
+# In core_clk the raw reset may clear only the first flop of each synchronizer. The second
+# flop has no clear and is the synchronizer of the assertion, so a reset that clears it fails
+# this entry.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
-reason = "each domain reset asserts asynchronously and is released through a two-stage reset synchronizer in every domain that it reaches"
+to = ["u_core_rst_sync.stage", "u_core_pcie_rst_sync.stage", "u_core_usb_rst_sync.stage", "u_core_ring_rst_sync.stage"]
+reason = "in core_clk each reset clears the first flop of a two-stage reset synchronizer, which releases it, and the second flop, without a clear, is the synchronizer of the assertion, so the reset begins and ends at a core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
+to = ["u_pcie_side_rst_sync.*", "u_usb_side_rst_sync.*", "u_ring_rst_sync.*", "u_ring_core_rst_sync.*"]
+reason = "in pcie_clk, usb_clk and ring_clk each reset asserts asynchronously and is released through a two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,8 +114,8 @@ reason = "L1 handshake levels, ignored by the receiver while either end is in re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.config_toggle", "u_registers.status_request", "u_registers.status_ack"]
-reason = "configuration update toggle and status snapshot request and acknowledge between ring_clk and core_clk"
+from = ["u_registers.config_toggle", "u_registers.hop_id_toggle", "u_registers.status_request", "u_registers.status_ack"]
+reason = "configuration update toggles, one for each register, and status snapshot request and acknowledge between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -121,7 +131,7 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.tx_hop_id", "u_registers.rx_hop_id", "u_registers.l1_enable"]
-reason = "configuration words held on the ring side and copied into the core when the synchronized update toggle changes"
+reason = "configuration words held on the ring side and copied into the core when the synchronized update toggle of their register changes"
 
 [[crossing]]
 scheme = "qualified"
@@ -170,6 +180,28 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/eco_fault_far_end_early.patch"
 fails = "bench"
+
+# pcie_pm_exit rising after the controller has lowered its request
+[[fault]]
+patch = "tests/cases/eco_fault_exit_ungated.patch"
+fails = "bench"
+
+# a packet that the buffer takes as a PCIe reset begins, sent but not counted
+[[fault]]
+patch = "tests/cases/eco_fault_count_in_reset.patch"
+fails = "bench"
+
+# a write of one configuration register moving the other's ring value into the core
+[[fault]]
+patch = "tests/cases/eco_fault_shared_toggle.patch"
+fails = "bench"
+
+# the core_clk synchronizers' output flops with the asynchronous clear of release 1.0.1, in
+# the ECO layout's database
+[[fault]]
+name = "reset_clear_kept"
+build = "openroad -no_splash -no_init -exit tests/cases/eco_fault_reset_clear_kept.tcl"
+fails = "crossings:unlisted/full"
 
 # Hand-off views of the released layout, committed under handoff/ and written by flow/handoff.sh
 # into build/handoff
