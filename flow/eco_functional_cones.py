@@ -496,8 +496,10 @@ def main():
     patched = cone_network(new, matched_new, key_map, "patched:")
     for output in [name for name in release[1] if name not in patched[1]]:
         register = output[len("next:"):].rpartition("/")[0]
-        if register in replaced:
-            del release[1][output]
+        if register not in replaced:
+            lines.append(f"ERROR: {output[len('next:'):]} has no pin in the patched netlist")
+            status = 1
+        del release[1][output]
     leaves_of_both = release[0] | patched[0]
     import subprocess
     for round_number in range(1, 21):
