@@ -445,8 +445,8 @@ the core's copy of the request, so a request that falls just before the commit c
 give ``pcie_pm_l1_ack`` a short pulse, which ends within 4 core cycles and 4 pcie_clk
 cycles of the fall. The order in which ``pcie_pm_l1_ack`` rises and the enter-L1 packet
 appears on ``usb_out`` is free, but the acknowledge never rises without that packet.
-``pcie_pm_exit`` is high only while ``pcie_pm_l1_req`` is high, so once an edge has
-sampled the request low, ``pcie_pm_exit`` stays low until the request rises again, even
+``pcie_pm_exit`` follows the request through one register, so it is low after every
+pcie_clk edge that samples the request low and never rises while the request is low, even
 if the far end's exit-L1 packet arrives in the meantime. The adapter does not hold back
 receive traffic in L1, and packets from the far end are offered on ``pcie_out`` as usual.
 
@@ -799,8 +799,8 @@ L1 from both sides at once
 The controller's request and an enter-L1 packet from the far end are independent. Both
 sides enter L1, and ``LINK_STATUS`` shows both bits set. When both sides leave at once,
 ``pcie_pm_exit`` may rise for a short time or not at all, depending on whether the far
-end's exit-L1 packet arrives before ``pcie_pm_l1_ack`` falls, and it is never high while
-``pcie_pm_l1_req`` is low. The order of the two exit-L1 packets on the path is free. Both
+end's exit-L1 packet takes effect at the PCIe port before the request falls, and it never
+rises while ``pcie_pm_l1_req`` is low. The order of the two exit-L1 packets on the path is free. Both
 sides end in L0 and every credit spent on a link-state packet comes back.
 
 Ring write and status snapshot on one register
