@@ -113,7 +113,7 @@ foreach entry $cone_leaves {
     port {
       set target [[$block findBTerm $reference] getNet]
       set loads [$target getITerms]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set target [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
     }
