@@ -55,7 +55,38 @@ proc reaches_scan_path {net} {
   return 0
 }
 
-# The loads of a flop's output that carry its chain onward
+# Does a net lead, through buffers only, to scan inputs and scan_out ports and nothing else?
+proc only_scan_path {net} {
+  set found 0
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+    set found 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set found 1
+    } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+      set output [[$load findITerm Y] getNet]
+      if {$output eq "NULL" || ![only_scan_path $output]} {
+        return 0
+      }
+      set found 1
+    } else {
+      return 0
+    }
+  }
+  return $found
+}
+
+# The loads of a flop's output that carry its chain onward and nothing else. A buffer whose
+# output also reaches functional loads stays where it is, and the cut is made behind it, so
+# that moving a successor to another driver never moves a functional load.
 proc scan_successors {net} {
   set successors {}
   foreach iterm [$net getITerms] {
@@ -69,8 +100,13 @@ proc scan_successors {net} {
     set load [$iterm getInst]
     if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
       set output [[$load findITerm Y] getNet]
-      if {$output ne "NULL" && [reaches_scan_path $output]} {
+      if {$output eq "NULL" || ![reaches_scan_path $output]} {
+        continue
+      }
+      if {[only_scan_path $output]} {
         lappend successors $iterm
+      } else {
+        lappend successors {*}[scan_successors $output]
       }
     }
   }
@@ -89,10 +125,11 @@ proc insert_after_in_chain {previous inst} {
     utl::error FLW 962 "[$inst getName] has no output net"
   }
   set successor [lindex $successors 0]
+  set cut [$successor getNet]
   $successor disconnect
   $successor connect $output
   set scan_input [$inst findITerm SI]
   $scan_input disconnect
-  $scan_input connect $net
-  return [list $net $output]
+  $scan_input connect $cut
+  return [list $net $cut $output]
 }

@@ -9,43 +9,58 @@ odb = "build/eco/flow/results/asap7/tpa_top/base/6_final.odb"
 gds = "build/eco/flow/results/asap7/tpa_top/base/6_final.gds"
 
 # Release 1.1 is a functional ECO on the routed database of release 1.0.1. The gates that
-# drove only the replaced register inputs are removed, and the new flop is a new sink
-# of the core_clk tree. Fillers are not compared, so none is listed.
+# drove only the replaced register inputs are removed, the new flops are new sinks of the
+# core_clk and ring_clk trees, and four flops are replaced in place. Fillers are not
+# compared, so none is listed.
 [frozen]
 start = "build/flow_be/results/asap7/tpa_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_registers.cfg_loaded$_SDFFE_PN0P_",
-  "_72055_", "_72056_", "_72057_", "_72058_", "_72059_", "_72060_",
-  "_72061_", "_72062_", "_72063_", "_72064_", "_72065_", "_72066_",
-  "_72067_", "_72068_", "_72069_", "_72070_", "_72071_", "_72072_",
-  "_72073_", "_72074_", "_72075_", "_72076_", "_72192_", "_72193_",
-  "_72194_", "_72195_", "_72196_", "_72197_", "_72198_", "_72199_",
-  "_72200_", "_72201_", "_72202_", "_72204_", "_72205_", "_72687_",
-  "_72688_", "_72692_", "_72693_", "_72694_", "_72698_",
+  "u_registers.cfg_loaded$_SDFFE_PN0P_", "u_registers.hop_id_toggle$_SDFFE_PN0P_",
+  "u_registers.hop_id_toggle_seen$_SDFF_PN0_", "u_registers.u_hop_id_toggle_sync.q$_SDFF_PN0_",
+  "u_registers.u_hop_id_toggle_sync.stage$_SDFF_PN0_",
+  "u_core_pcie_rst_sync.rst_out_n$_DFF_PN0_", "u_core_ring_rst_sync.rst_out_n$_DFF_PN0_",
+  "u_core_rst_sync.rst_out_n$_DFF_PN0_", "u_core_usb_rst_sync.rst_out_n$_DFF_PN0_",
+  "u_core_pcie_rst_sync.rst_out_n$_DFF_P_", "u_core_ring_rst_sync.rst_out_n$_DFF_P_",
+  "u_core_rst_sync.rst_out_n$_DFF_P_", "u_core_usb_rst_sync.rst_out_n$_DFF_P_", "_43218_",
+  "_43222_", "_43223_", "_43225_", "_43226_", "_43227_", "_43229_", "_43230_", "_43231_",
+  "_43235_", "_43236_", "_43238_", "_43239_", "_43240_", "_43243_", "_43244_", "_43246_",
+  "_43247_", "_43249_", "_43251_", "_43252_", "_43253_", "_43255_", "_43256_", "_43257_",
+  "_43259_", "_43260_", "_43264_", "_43268_", "_43269_", "_43272_", "_43273_", "_43276_",
+  "_43277_", "_43280_", "_43281_", "_43284_", "_43285_", "_43288_", "_43289_", "_43292_",
+  "_43293_", "_43296_", "_43298_", "_43301_", "_43302_", "_43304_", "_43305_", "_43306_",
+  "_71338_", "_71339_", "_71340_", "_71343_", "_71344_", "_71347_", "_71348_", "_71349_",
+  "_71369_", "_71722_", "_72055_", "_72056_", "_72057_", "_72058_", "_72059_", "_72060_",
+  "_72061_", "_72062_", "_72063_", "_72064_", "_72065_", "_72066_", "_72067_", "_72068_",
+  "_72069_", "_72070_", "_72071_", "_72072_", "_72073_", "_72074_", "_72075_", "_72076_",
+  "_72192_", "_72193_", "_72194_", "_72195_", "_72196_", "_72197_", "_72198_", "_72199_",
+  "_72200_", "_72201_", "_72202_", "_72204_", "_72205_", "_72687_", "_72688_", "_72692_",
+  "_72693_", "_72694_", "_72698_", "place5183", "place5184", "place5185", "place5186",
+  "place5187", "place5874", "place5875",
 ]
-reason = "the functional ECO of release 1.1 adds the flop u_registers.cfg_loaded on a core_clk leaf net and removes the 41 gates that drove only the replaced inputs of the changed registers"
+reason = "the functional ECO of release 1.1 adds five flops on leaf nets of the core_clk and ring_clk trees (cfg_loaded, hop_id_toggle, hop_id_toggle_seen and the two flops of u_hop_id_toggle_sync), replaces in place the output flops of the four core_clk reset synchronizers, which lose their asynchronous clear, under the patched netlist's names, and removes the 107 gates and buffers that drove only the replaced inputs of the changed registers"
 
 # Targets of the ECO, derived from the patch in the specification's *Functional ECO*: no start
-# cell moves, the 199 cells of the copied cones and the new flop are added, the 41 gates that
-# drove only the replaced inputs are removed, and only the 356 nets that the patch touches and
-# the 16 held nets that the route frees are routed again: 11 that the router named in earlier
-# routes (flow/eco_functional_named.txt) and 5 whose wires meet a new cell's shapes
+# cell moves, the 335 cells of the copied cones, the five new flops and the four replacing
+# flops are added, the 107 gates that drove only the replaced inputs and the four replaced
+# flops are removed, and only the 581 nets that the patch touches and the 15 held nets that
+# the route frees are routed again: 8 that the router named in earlier routes
+# (flow/eco_functional_named.txt) and 7 whose wires meet a new cell's shapes
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 344
 
 [[goal]]
 figure = "cells_removed"
-max = 41
+max = 111
 
 [[goal]]
 figure = "nets_rerouted"
-max = 372
+max = 596
 
 [[mode]]
 name = "full"
