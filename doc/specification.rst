@@ -1422,26 +1422,33 @@ and after, the cells inserted, resized or moved, and the nets that were routed a
 Functional ECO
 --------------
 
-Release 1.1 is release 1.0.1's routed database with the change of *Configuration after a
-core reset*, made without a new implementation. The frozen scripts still build release
-1.0.1's layout, and ``make eco-final`` (``flow/eco_functional.mk``) takes its ``6_final.odb``
-through the steps below. No tool computes a functional patch, so the patch is taken from a
-second synthesis.
+Release 1.1 is release 1.0.1's routed database with the changes that release 1.0.1's RTL
+needs, made without a new implementation: the wait of *Configuration after a core reset*,
+``pcie_pm_exit`` gated by the request (*Link state and L1*), ``TX_PACKETS`` counting the
+pushes that the transmit buffer accepts, one configuration update toggle for each register,
+and core_clk reset synchronizers whose assertion reaches core_clk logic at a core_clk edge
+(*Resets*). The frozen scripts still build release 1.0.1's layout, and ``make eco-final``
+(``flow/eco_functional.mk``) takes its ``6_final.odb`` through the steps below. No tool
+computes a functional patch, so the patch is taken from a second synthesis.
 
 1. The patched RTL (``eco/hold_config.patch`` on a copy of ``rtl/``) is synthesized with the
    frozen settings. Its netlist is the ECO's synthesized netlist for sign-off.
 2. ``flow/eco_functional_cones.py`` pairs the registers of the two netlists by name and
    compares every register and macro input, first on random patterns and then by ABC's
    ``cec``. Inputs that differ are the changed ones, and the stage stops when that list is not
-   the one it expects.
+   the one it expects. Registers that lose their asynchronous clear are named in a second
+   list, and the stage stops when another register changes its pins.
 3. ``flow/eco_functional.tcl`` copies the fan-in cones of the changed inputs from the new
    netlist into the database, back to register outputs, ports and macro outputs, reconnects
-   each changed input, removes every gate that no longer drives anything, and adds the new
-   flop. It places the new cells with every start cell locked, fills the gaps again with the
-   flow's filler placement, and gives the changed nets global routes.
-4. The nets whose pins changed are routed in detail with every other net held. In the
-   database the router also routes untouched neighbours of the new pins again (206 nets in
-   run eco-2), so ``flow/eco_functional_export.tcl`` writes the placed database as DEF,
+   each changed input, removes every gate that no longer drives anything, replaces each
+   register of the second list in its place by the patched netlist's flop, and adds the new
+   flops. A new flop joins the leaf net of its nearest flop of the same clock and, outside the
+   synchronizers, that flop's scan chain right after it; where a buffer behind that flop also
+   drives functional loads, the chain is cut behind the buffer, at the next scan input. It
+   places the new cells with every start cell locked, fills the gaps again with the flow's
+   filler placement, and gives the changed nets global routes.
+4. The nets whose pins changed are routed in detail with every other net held:
+   ``flow/eco_functional_export.tcl`` writes the placed database as DEF,
    ``flow/eco_functional_held.py`` turns every other net into special wiring in a scratch
    block, which the router treats as fixed, and ``flow/eco_functional_splice.tcl`` writes
    the routed nets' wiring back into the database, mirrors the new cells that the scratch
@@ -1452,27 +1459,23 @@ second synthesis.
    wires: a new cell that meets one, or whose pin one covers, is mirrored about its vertical
    axis in place. A route that ends with violations frees the held nets and mirrors the new
    cells that it names and runs again, three times at most; ``flow/eco_functional_named.txt``
-   lists what earlier routes named, so that the first route is the last.
+   lists what earlier routes of this patch named, so that the first route is the last.
 5. The timing rounds of the post-route ECO run in every mode, and then the final report, the
    extraction and the GDS. A round that repairs something is routed in the database by
    ``flow/eco_functional_route.tcl``, neighbours included; no round repaired anything.
 
-Synthesis moves the change further than the RTL diff suggests. The patch changes the next
-state of ``cfg_loaded`` (new), ``grant_step``, ``regrant``, ``tx_credit_ok`` and the two bits
-of ``link_state``. Synthesis recodes ``link_state`` into four flops and one unnamed flop, and
-``pm_ack_level`` shares their next-state logic, so the changed flops in the netlist are
-``link_state[0]``, ``link_state[2]``, the unnamed ``_74572_`` and ``pm_ack_level``. The
-random-pattern pass finds three changed inputs, the proof rounds four more, and ABC's ``cec``
-proves the other 21,801 register and macro inputs equal. The stage copies 199 cone cells.
-
-An earlier version of the cones script (runs eco-2 and eco-3) also copied the cones of 23
-write-data inputs of the receive descriptor macro, 375 cells in all, although the buffer
-manager did not change. Its random-pattern pass renamed the leaves of both netlists with the
-patched netlist's map, so the release netlist's unnamed flop ``_74568_`` was read with the
-values of the patched netlist's flop of that name, which is a different register, and these
-inputs looked changed and never reached the proof. The map now applies to the patched netlist
-only. That copy was correct, since the sign-off equivalence check proved every register and
-macro input equal to the new synthesis, but it was not needed.
+Synthesis moves the change further than the RTL diff suggests. It recodes the two-bit
+``link_state`` into four flops and one unnamed flop, and ``pm_ack_level`` shares their
+next-state logic, so the changed flops of the wait are ``link_state[0]``, ``link_state[2]``,
+the unnamed ``_74572_``, ``pm_ack_level``, ``grant_step``, ``regrant``, ``tx_credit_ok`` and
+the new ``cfg_loaded``. The other changes add ``pcie_pm_exit``, ``stat_packet``,
+``config_toggle``, the 22 bits of the core's HopID copy and the new ``hop_id_toggle``,
+``hop_id_toggle_seen`` and the two flops of ``u_hop_id_toggle_sync``, and replace the output
+flops of the four core_clk reset synchronizers (``u_core_rst_sync``,
+``u_core_pcie_rst_sync``, ``u_core_usb_rst_sync`` and ``u_core_ring_rst_sync``), which lose
+their asynchronous clear. The random-pattern pass finds 27 changed inputs, the proof rounds
+five more, and ABC's ``cec`` proves the other 21,768 register and macro inputs equal. The
+stage copies 335 cone cells.
 
 The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this comparison.
 
@@ -1485,25 +1488,31 @@ The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this compa
      - Derived from
    * - ``cells_moved``
      - 0
-     - every start cell locked during placement
+     - every start cell locked during placement; the four replaced flops take the places of
+       the flops that they replace
    * - ``cells_added``
-     - 200
-     - 199 cells of the copied cones and the new flop, and no repair
+     - 344
+     - 335 cells of the copied cones, the five new flops and the four replacing flops, and
+       no repair
    * - ``cells_removed``
-     - 41
-     - 41 gates that drove only the replaced inputs
+     - 111
+     - 107 gates that drove only the replaced inputs, and the four replaced flops
    * - ``nets_rerouted``
-     - 372
-     - 200 new nets, 115 nets whose pins changed and 41 removed ones; 11 held nets that the
-       router named in earlier routes, and 5 whose wires meet the shapes of new cells (four of
-       them the new flop's)
+     - 703
+     - 581 nets that are new or whose pins changed, the 107 nets of the removed gates, and
+       15 held nets that the route frees: 8 that earlier routes named and 7 whose wires meet
+       the shapes of new cells (three of ``cfg_loaded``, three of ``hop_id_toggle`` and one
+       of ``u_hop_id_toggle_sync.stage``)
 
-The new flop is an ``SDFHx1_ASAP7_75t_L`` on the core_clk leaf net of its nearest flops and
-joins chain 3 behind ``u_encapsulator.queue[607]``, which grows from 602 to 603 flops. The
-ring side's toggle synchronizers and the status loop are unchanged, so the new flop adds no
-crossing. Run eco-2 records the first run, run eco-3 the route with every other net held,
-and run eco-4 the ECO with the fixed cones script, whose first two routes named the nets and
-the mirrored cell of ``flow/eco_functional_named.txt``.
+The new flops are ``SDFHx1_ASAP7_75t_L`` scan flops but for the two synchronizer flops,
+which are plain ``DFFHQNx1_ASAP7_75t_L`` like the other synchronizers'. ``hop_id_toggle``
+runs on ring_clk and joins the chain of ``u_ring_node.flit[49]`` ahead of
+``u_registers.ring_status[4]``, behind the buffer that carries that flop's output to the ring
+read path as well; ``cfg_loaded`` and
+``hop_id_toggle_seen`` run on core_clk and join the chains of
+``u_encapsulator.last_segment_length[5]`` and ``u_registers.config_toggle_seen``. The new
+toggle crosses to core_clk through its own two-stage synchronizer, which the crossing check's
+synchronizer entry names. Run eco-5 records the ECO of these changes.
 
 Cell count and FIFO depth
 =========================

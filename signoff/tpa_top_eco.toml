@@ -43,8 +43,9 @@ reason = "the functional ECO of release 1.1 adds five flops on leaf nets of the 
 # Targets of the ECO, derived from the patch in the specification's *Functional ECO*: no start
 # cell moves, the 335 cells of the copied cones, the five new flops and the four replacing
 # flops are added, the 107 gates that drove only the replaced inputs and the four replaced
-# flops are removed, and only the 581 nets that the patch touches and the 15 held nets that
-# the route frees are routed again: 8 that the router named in earlier routes
+# flops are removed, and only the nets that the patch touches change their wiring: the 581
+# nets of the patch that are new or whose pins changed, the 107 nets of the removed gates,
+# and the 15 held nets that the route frees, 8 that the router named in earlier routes
 # (flow/eco_functional_named.txt) and 7 whose wires meet a new cell's shapes
 [[goal]]
 figure = "cells_moved"
@@ -60,7 +61,7 @@ max = 111
 
 [[goal]]
 figure = "nets_rerouted"
-max = 596
+max = 703
 
 [[mode]]
 name = "full"
