@@ -147,3 +147,14 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck); 372 nets rerouted against 372
      - 7,581 standard cells
+   * - `eco-5 <eco-5.rst>`_
+     - 4e19ef9, aafda72
+     - functional ECO of the mended patch (four defects at the ports and the wait after a
+       core reset) with the scan-chain cut fixed; full sign-off run: 28 checks passed, rtl
+       among them, and the four that failed mended and rerun
+     - +32.3 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck); 702 nets rerouted against 703
+     - 7,586 standard cells

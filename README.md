@@ -44,27 +44,30 @@ The layout is the same as release 1.0's, byte for byte in its DEF, netlist and S
 input of the flow changed. Each release builds from its own commit with `make signoff`.
 
 Release 1.1 is in work and not declared. It is a functional ECO on release 1.0.1's routed
-database: after a core reset the tunnel grants no credit, starts no tunneled packet and takes
-no L1 request until the core holds the configuration that the ring holds, so the far end no
-longer waits 200 ns (the specification's *Configuration after a core reset*, design review
-rows 16 to 22). The RTL and bench change is the patch `eco/hold_config.patch`, which
-`make eco-tree` applies to a copy, since `rtl/` stays frozen at release 1.0.1. The ECO stage
-routes the changed nets with every other net held (run eco-3). With the fixed cones script
-(run eco-4) it copies 199 cone cells, adds 200 cells, sweeps 41 gates, moves none and routes
-372 nets again. Its release run, signoff-7, was made from a fresh clone of commit ab44060 with
-an empty build folder and the locked folder beside it (`make signoff NUM_CORES=12
-SIGNOFF_ARGS=--release`). In that run release 1.0.1's layout ended `SIGNOFF PASS` with the
-release bars. The ECO layout passed 31 checks, the lock check, rebuilt, frozen and the ECO's
-goals among them, and every own check passed. It failed one: the command's rtl check, which
-fails on the ECO netlist because of the new flop's scan link, a path that only scan mode uses.
-That item stays open in `signoff/pending` as a fault of the command, with equiv and a run on
-the resynthesized netlist standing in. The release bars allow nothing open, so the run ended
-`SIGNOFF FAIL` and 1.1 is not declared. The hand-off views under `handoff/` are those of this
-layout (rebuilt, 18 of 18), and release 1.0.1's stay in its commit. `runs/eco-4.png` draws
-the layout with its 200 new cells marked; the release run's GDS draws the same picture byte
-for byte.
+database. After a core reset the tunnel grants no credit, starts no tunneled packet and takes
+no L1 request until the core holds the configuration that the ring holds (the specification's
+*Configuration after a core reset*, design review rows 16 to 22). The same patch mends four
+defects at the ports (rows 23 to 30): `pcie_pm_exit` never rises while `pcie_pm_l1_req` is
+low, `TX_PACKETS` counts every packet that the transmit buffer accepts, a write of `CONTROL`
+or `HOP_ID` moves only that register's copy into the core, and a PCIe, USB4 or ring reset
+reaches core_clk logic that it does not reset only at a core_clk edge. The RTL and bench
+change is the patch `eco/hold_config.patch`, which `make eco-tree` applies to a copy, since
+`rtl/` stays frozen at release 1.0.1. The ECO stage (run eco-5, commit aafda72) copies 335
+cone cells, adds 344 cells (five new flops and four flops that replace the reset
+synchronizers' output flops in place), removes 111, moves none and changes the wiring of 702
+nets, with every other net held. Its sign-off run passed 28 checks, rtl among them, and failed
+four that were mended and passed again with `--only` (hand-off views not yet built, the
+`nets_rerouted` target, a fault patch that no longer applied, the recorded figures); a full
+run of `make signoff SIGNOFF_ARGS=--record` on commit aafda72 followed (run eco-5). No
+release run of this layout has been made, so 1.1 is not declared. The hand-off views under
+`handoff/` are those of this layout, and release 1.0.1's stay in its commit. The earlier ECO
+layout of run eco-4, with the configuration hold alone, and its release run signoff-7 build
+from commit ab44060.
 
-![ECO layout of run eco-4 with the new cells marked](runs/eco-4.png)
+![ECO layout of run eco-5 with the new cells marked](runs/eco-5.png)
+
+The picture is drawn by `make eco-picture` from the GDS of run eco-5, with its 344 new cells
+marked.
 
 ## Targets and results
 
@@ -97,22 +100,22 @@ in the modes full, reduced and shift at SS, TT and FF, and by the project's own 
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
-The layout of release 1.1, the ECO on that database, was judged in run signoff-7, the release
-run of commit ab44060 from a fresh clone. Every check passed but rtl, which is open as a fault
-of the command, and every own check passed.
+The layout of release 1.1, the ECO on that database, was judged by the sign-off command in
+run eco-5 (commit aafda72): every check passed, some of them in a second run with `--only`
+after a mend (run eco-5 lists them), and the project's own checks ran in `make signoff`.
 
-| target | specification | measured on the ECO layout (signoff-7) | check |
+| target | specification | measured on the ECO layout (eco-5) | check |
 |---|---|---|---|
-| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 200 added, 41 removed, 0 resized | frozen, goals |
-| nets rerouted | at most 372, what the patch touches and the router named | 372 | goals |
-| equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | 10,204 register inputs proved equal; resynthesized netlist equal to the RTL | equiv, rtl |
-| core clock | 0.941 ns | setup +32.2 ps at SS, +219.6 at TT, +321.6 at FF; +1,808.1 ps in shift | slack |
+| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 344 added, 111 removed, 0 resized | frozen, goals |
+| nets rerouted | at most 703, what the patch touches and the router named | 702 | goals |
+| equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | equal; rtl passes on the ECO netlist itself | equiv, rtl |
+| core clock | 0.941 ns | setup +32.3 ps at SS, +219.7 at TT, +321.6 at FF; +1,799.6 ps in shift | slack |
 | hold | no negative slack | +17.9 ps at SS, +10.8 at TT, +4.7 at FF | slack |
-| first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 72.6 ns, 69.0 to 77.7 ns | bench |
-| size | about 50,000 placed instances | 49,625 placed cells and 18 macros | placement |
+| first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 72.3 ns, 69.5 to 77.7 ns | bench |
+| size | about 50,000 placed instances | 49,699 placed cells and 18 macros | placement |
 | static IR drop, power | 3% per rail | 2.45%, 123.4 mW at TT | ir, power |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | coverage, mutants |
-| scan | 16 chains, each in one domain | 16 chains, 10,064 scan flops, the new flop in chain 3 | scan shift |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 29 of 30 and 19 of 20 | coverage, mutants |
+| faults | every deliberate fault caught | 12 of 12, a reset synchronizer with its clear put back among them | faults |
 
 ## What is closed and what is open
 
@@ -124,22 +127,21 @@ the hand-off views, whose Liberty models carry the block's on-chip variation. Th
 built from an empty build folder in a fresh clone of the release commit passes the whole
 sign-off run in every mode and corner with the release bars (`SIGNOFF PASS`, run signoff-5)
 and every own check. This commit still builds that layout, which passed the sign-off command
-with the release bars again in run signoff-7, while the committed hand-off views are now
-those of release 1.1's layout.
+with the release bars again in run signoff-7 and passed it again in run eco-5, while the
+committed hand-off views are now those of release 1.1's layout.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
 and the macros have typical timing views only. The capacity floor rests on 1,562 swept
 histories and the capacity run, not on a proof over every state of the arbiters. The ECO
 stage routes the whole design again when a round changes cells (run eco-1).
 
-Release 1.1: the behaviour after a core reset is specified and reviewed (design review rows
-16 to 22), the patched RTL passes the patched bench with coverage and mutants at release
-1.0.1's figures, the bench fails on release 1.0.1's RTL, and the functional ECO stage builds
-a layout from release 1.0.1's database with no start cell moved and only the patch's nets and
-16 held neighbours routed again (run eco-4), which meets every ECO target of the frozen check.
-Its release run from a fresh clone (signoff-7) passed every check and own check but the
-command's rtl check on the ECO netlist, which stays open (`signoff/pending`). Release 1.1 has
-not been declared.
+Release 1.1: the behaviour after a core reset and the four mends at the ports are specified
+and reviewed (design review rows 16 to 30), the patched RTL passes the patched bench (20 of
+20 runs) with coverage at 100% and mutants at 29 of 30 and 19 of 20, the bench fails on
+release 1.0.1's RTL and on each of the deliberate faults, and the functional ECO stage builds
+a layout from release 1.0.1's database with no start cell moved (run eco-5). The sign-off
+command passed every check on it, some in a second run after a mend. Release 1.1 has not been
+declared: no release run from a fresh clone has been made of this layout.
 
 ## Building and testing
 
@@ -207,27 +209,31 @@ in `signoff/pending` under a key without a colon.
   read of the single-port descriptor macro for two DWs of payload. The specification
   treats a run of DLLPs alone as a burst, which `pcie_in_ready` holds back, and not as a
   sustained load.
+- In release 1.1's patch, the output flop of each core_clk reset synchronizer takes the
+  asynchronous clear of the first stage at a core_clk edge and can go metastable when the
+  clear falls in its sampling window; it drives the whole reset net, so its time to settle is
+  that net's setup slack, which was not measured against a settling constant that the kit does
+  not give (design review row 27).
+- A core reset that falls close to the ring_clk edge of a status snapshot can leave the ring's
+  copy a mix of the old and new snapshot, since the ring_clk crossing reset still clears at
+  once (row 28). A core reset while core_clk is stopped, and resets shorter than the
+  interface's low times, are outside the rules and not handled (rows 29 and 30).
+- One mutant survives over all modules on the patched RTL: `rst_n` of `u_pcie_port.u_pm_sync`
+  stuck at 1 in the logic of `u_pcie_tx_fifo.u_write_to_read.stage`. No test tells it apart;
+  the sign-off command's proof of its equivalence did not finish.
 - In release 1.0.1 (and in `rtl/`), after a core reset alone the configuration returns within
   20 ring_clk cycles, and a tunneled packet that arrives before that is checked against the
-  default HopID, so its far end must wait 200 ns. Release 1.1's patch removes this, and is not
-  signed off yet.
-- Up to run eco-3 the ECO copied the cones of 23 write-data bits of the receive descriptor
-  macro although neither their RTL nor their function changed: the random-pattern pass of
-  `flow/eco_functional_cones.py` read one unnamed flop of the release netlist under the
-  values of another. The copy was correct, as equiv proved, but added 176 cells. The script is
-  fixed and the ECO now copies 199 cells (run eco-4).
+  default HopID, so its far end must wait 200 ns. Release 1.0.1 also keeps the four defects at
+  the ports that release 1.1's patch mends (design review rows 23 to 26). The patch is not
+  released yet.
 - The ECO also copies the cone of `pm_ack_level`, whose RTL did not change but whose
   next-state logic the second synthesis builds differently from the recoded `link_state`
   flops. We expect the two versions to differ only in states that the design never reaches,
   but this was not proved.
-- The command's rtl check fails on the ECO netlist although equiv proves it equal to the
-  resynthesized netlist and rtl passes that one (`signoff/pending`, a fault of the command).
-  The failure follows the new flop's scan input on `u_encapsulator.queue[607]`, which
-  `scan_en = 0` holds dead: without that link the same netlist passes (run eco-3).
 - The ECO route holds every other net as special wiring in a scratch block, so the router
   cannot see that a held wire blocks a new pin's access. Such nets are found by earlier routes
-  and listed in `flow/eco_functional_named.txt` (11 nets and 1 mirrored cell, from the first
-  two routes of run eco-4), so the list belongs to this patch and placement and must be found
+  and listed in `flow/eco_functional_named.txt` (8 nets, from the first route of the first
+  build of this patch), so the list belongs to this patch and placement and must be found
   again for another.
 - The bench drives a ring reset inside the wait after a core reset only at the two points
   that the interface document defines, not in the band between them where either outcome is
