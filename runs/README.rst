@@ -150,8 +150,8 @@ and its order, and its record names the commit whose RTL and scripts it used.
    * - `eco-5 <eco-5.rst>`_
      - 4e19ef9, aafda72
      - functional ECO of the mended patch (four defects at the ports and the wait after a
-       core reset) with the scan-chain cut fixed; full sign-off run: 28 checks passed, rtl
-       among them, and the four that failed mended and rerun
+       core reset) with the scan-chain cut fixed; ``make signoff`` on aafda72: SIGNOFF PASS on
+       both layouts (31 checks on the ECO's, rtl among them) and every own check
      - +32.3 (SS)
      - 0
      - +4.7 (FF)

@@ -2,7 +2,7 @@ Run eco-5: the functional ECO of the mended patch
 =================================================
 
 Commits 4e19ef9 (the ECO stage and its goals) and aafda72 (hand-off views, goals, frozen-RTL
-fault). The patch ``eco/hold_config.patch`` holds the wait after a core reset and the mends of
+fault), on which ``make signoff`` passed. The patch ``eco/hold_config.patch`` holds the wait after a core reset and the mends of
 four defects at the ports: ``pcie_pm_exit`` gated by the request, ``TX_PACKETS`` counting the
 pushes that the transmit buffer accepts, one configuration update toggle for each register,
 and core_clk reset synchronizers whose output flop has no asynchronous clear (design review
@@ -71,6 +71,23 @@ again here; those netlists were not rebuilt.
 
 Release 1.0.1's layout, built by the frozen scripts in the same session, passed
 ``signoff run signoff/tpa_top.toml`` with ``SIGNOFF PASS`` (29 passed).
+
+Then, on commit aafda72 with the stages already built, ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` took 66 minutes: the hand-off views again, both sign-off runs one
+after the other, the rtl run on the resynthesized netlist and every own check. It ended with
+exit status 0::
+
+    SIGNOFF PASS tpa_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tpa_top_eco: 31 passed; not applicable: antenna, levels, record
+    scan_shift: PASS
+    FLOORPLAN CHECK PASSED
+    crossing_bounds: PASS
+    grid_check: PASS
+    clock mux: PASS
+    LIBERTY PASS: every port's worst setup and hold slack at most 0.05 ps optimistic and 2.0 ps pessimistic against flat timing
+
+``--record`` renewed the ECO's figures in ``runs/signoff.csv``. This run was made in the
+working build folder, not from a fresh clone, so it is no release run.
 
 .. list-table:: Figures of the sign-off run on the ECO layout
    :header-rows: 1

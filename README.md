@@ -55,11 +55,10 @@ change is the patch `eco/hold_config.patch`, which `make eco-tree` applies to a 
 `rtl/` stays frozen at release 1.0.1. The ECO stage (run eco-5, commit aafda72) copies 335
 cone cells, adds 344 cells (five new flops and four flops that replace the reset
 synchronizers' output flops in place), removes 111, moves none and changes the wiring of 702
-nets, with every other net held. Its sign-off run passed 28 checks, rtl among them, and failed
-four that were mended and passed again with `--only` (hand-off views not yet built, the
-`nets_rerouted` target, a fault patch that no longer applied, the recorded figures); a full
-run of `make signoff SIGNOFF_ARGS=--record` on commit aafda72 followed (run eco-5). No
-release run of this layout has been made, so 1.1 is not declared. The hand-off views under
+nets, with every other net held. `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on commit aafda72 ended
+`SIGNOFF PASS` on this layout (31 checks passed, rtl among them) and on release 1.0.1's
+(28 passed), and every own check passed (run eco-5). No release run from a fresh clone has
+been made of this layout, so 1.1 is not declared. The hand-off views under
 `handoff/` are those of this layout, and release 1.0.1's stay in its commit. The earlier ECO
 layout of run eco-4, with the configuration hold alone, and its release run signoff-7 build
 from commit ab44060.
@@ -100,9 +99,9 @@ in the modes full, reduced and shift at SS, TT and FF, and by the project's own 
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
-The layout of release 1.1, the ECO on that database, was judged by the sign-off command in
-run eco-5 (commit aafda72): every check passed, some of them in a second run with `--only`
-after a mend (run eco-5 lists them), and the project's own checks ran in `make signoff`.
+The layout of release 1.1, the ECO on that database, was judged in run eco-5 by
+`make signoff` on commit aafda72: the sign-off command ended `SIGNOFF PASS` with 31 checks
+passed, and every own check passed.
 
 | target | specification | measured on the ECO layout (eco-5) | check |
 |---|---|---|---|
@@ -139,9 +138,10 @@ Release 1.1: the behaviour after a core reset and the four mends at the ports ar
 and reviewed (design review rows 16 to 30), the patched RTL passes the patched bench (20 of
 20 runs) with coverage at 100% and mutants at 29 of 30 and 19 of 20, the bench fails on
 release 1.0.1's RTL and on each of the deliberate faults, and the functional ECO stage builds
-a layout from release 1.0.1's database with no start cell moved (run eco-5). The sign-off
-command passed every check on it, some in a second run after a mend. Release 1.1 has not been
-declared: no release run from a fresh clone has been made of this layout.
+a layout from release 1.0.1's database with no start cell moved (run eco-5). `make signoff`
+on commit aafda72 gave `SIGNOFF PASS` on it and on release 1.0.1's layout, and every own
+check passed. Release 1.1 has not been declared: no release run from a fresh clone has been
+made of this layout.
 
 ## Building and testing
 
@@ -153,8 +153,8 @@ It runs the sign-off command on the sources, bench, coverage and mutants, and on
 and bench of the ECO's patched copy, the flow through placement, the early sign-off run on
 the placed database, the floorplan, crossing bounds and power grid checks and the clock mux
 check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit 4cb34e4, whose code and scripts are those of this commit, `.ci/run` with
-an empty `HOME` took 22.5 minutes with the machine otherwise idle, and ended with
+fresh clone of commit fa14026, whose code and scripts are those of this commit, `.ci/run`
+with an empty `HOME` took 12.3 minutes beside a sign-off run, and ended with
 `ci: 8 passed, 0 failed`.
 
 | target | what it does |
