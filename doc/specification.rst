@@ -578,8 +578,8 @@ Drop rules
      - drop the open packet, then take this segment as the start of a new one
      - one per stored segment of the old packet
      - ``PROTOCOL_ERRORS``, ``RX_DROPS``. ``PROTOCOL_ERRORS`` advances by one when
-       this segment's header fails another check, and by two when its header passes and
-       its beat count then fails.
+       this segment fails a check at its header beat, its last mark included, and by two
+       when its beat count fails at a later beat.
    * - good link-state packet
      - report the state to the credit and link-state unit
      - one
