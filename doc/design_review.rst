@@ -9,7 +9,10 @@ the fault that the functional ECO of release 1.1 mends, and rows 17 to 22 are th
 that change, made on the requirements, the specification and the change alone. Rows 23 to
 26 are four defects at the ports that the same ECO mends, found by testing the patched RTL
 at the ports, and rows 27 to 30 are the review of their mend, made on the requirements,
-the plan and the change alone. Runs of
+the plan and the change alone. Rows 31 and 32, with row 28, are three defects of that mend
+found the same way. Row 33 comes from the review of their mend, made on the requirements,
+the plan and the change alone, which also found the acknowledge's part of row 31 and the
+framing errors of a beat cut by a reset in row 32. Runs of
 the testbench are named by their ``+test`` value, and checks of the sign-off command by
 their names. A row marked as a sign-off check is judged on a synthesized or placed design,
 so it is covered by a later run of the flow and not by the testbench.
@@ -302,10 +305,19 @@ so it is covered by a later run of the flow and not by the testbench.
      - A core reset that falls close to a ring_clk edge at which the ring takes a status
        snapshot can leave the ring's copy a mix of the old and the new snapshot, since the
        ring_clk crossing reset still clears at once and gates that copy's enable.
-     - minor
-     - None. A third flop in ring_clk would delay the first grant after a core reset past
-       its bound of 78.5 ns. The specification's *Resets* states the limit.
-     - not tested
+     - moderate
+     - The ring_clk crossing synchronizer's output flop loses its asynchronous clear, as
+       in core_clk, so a core reset reaches the copy's enable at a ring_clk edge and a
+       snapshot lands whole. The ring can still copy at its first edge after the fall, so
+       the core clears its snapshot as its reset ends instead of as it begins. The release
+       keeps its edges, and with them the first grant's bounds.
+     - core_reset run of the patched bench, a core reset 0.5, 2, 5 and 9 ns before
+       the ring_clk edge at which a snapshot lands, read during the reset and at the second
+       and third edges after the release (faults
+       ``tests/cases/eco_fault_ring_copy_async.patch`` and
+       ``tests/cases/eco_fault_snapshot_cleared_early.patch``); crossings, a sign-off
+       check: the ring_clk reset entry admits only the first flop of the crossing
+       synchronizer (fault ``ring_reset_clear_kept``)
    * - 29
      - A core reset while core_clk is stopped never reaches the core ends of the FIFOs, and
        the PCIe end can leave reset and take beats against a stale read pointer.
@@ -321,3 +333,46 @@ so it is covered by a later run of the flow and not by the testbench.
      - None. The interface gives the shortest low time of each reset, which these pulses
        break.
      - not tested
+   * - 31
+     - Full mode, both sides in L1 and ``pcie_pm_exit`` high after the far end's exit-L1
+       packet. The controller lowers ``pcie_pm_l1_req`` for one pcie_clk cycle and raises
+       it again. ``pcie_pm_exit`` is low for one cycle and high again at the next three
+       edges, since the exit level of the ended residency is still on its way back from
+       the core. Reduced mode does the same.
+     - moderate
+     - The PCIe port holds ``pcie_pm_exit`` low at the five pcie_clk edges after each
+       edge that samples the request low, which covers the core's clear and the
+       synchronizer with a late resolution. ``pcie_pm_l1_ack`` comes back the same way,
+       so it is gated with the request and held as well.
+     - l1_exit run of the patched bench, the request low for 1, 2 and 3 pcie_clk
+       cycles in both modes, then an exit-L1 packet in the new residency (faults
+       ``tests/cases/eco_fault_exit_unheld.patch`` and
+       ``tests/cases/eco_fault_ack_unheld.patch``)
+   * - 32
+     - Full mode. A bad HEC on the last segment of a packet with 16 stored segments, then
+       ``usb_rst_n`` low 7 to 22.5 ns after that beat. ``HEC_ERRORS`` advances by one and
+       ``RX_DROPS`` by 0 to 16 instead of 17, since the USB4 reset clears the drops that
+       the decapsulator still owes to the counter. The parser's framing-error backlog is
+       cleared by a PCIe reset the same way.
+     - minor
+     - Both backlogs run on the core reset, which alone clears the counters. A drop is owed
+       from the edge that registers its HEC or protocol error, and a framing error from the
+       edge at which the parser finishes its beat, unless the PCIe reset begins at that
+       edge and throws the beat away.
+     - resets run of the patched bench, a USB4 reset 4.25 to 25.25 ns after a bad
+       last segment with 16 stored ones, and pcie_reset_count run, a PCIe reset 3.25 to
+       12.25 ns after a beat of four framing-error DWs (faults
+       ``tests/cases/eco_fault_drops_in_link_reset.patch`` and
+       ``tests/cases/eco_fault_framing_in_link_reset.patch``)
+   * - 33
+     - ``ring_rst_n`` falls within the setup and hold window of a ring_clk edge while a
+       flit is in the node. The node's flops take the synchronous reset at that edge one
+       by one, so ``ring_out_valid`` can stay high for a cycle with some data bits already
+       0, a flit that was never sent. ``usb_credit_out_valid`` with its count can do the
+       same as a USB4 reset falls.
+     - minor
+     - None. The interface has every valid output fall at the first edge after a reset is
+       asserted, and the FIFO ends rely on the link ends' flops falling at once, so the
+       ring, PCIe and USB4 synchronizers keep their asynchronous clear. Listed among the
+       known weaknesses.
+     - not tested; zero-delay simulation applies the fall at one edge

@@ -431,9 +431,8 @@ The adapter emulates L1 toward the controller with three levels on pcie_clk.
    the enter-L1 packet. With ``l1_enable`` at 0 the acknowledge never rises. A request
    that is held while ``l1_enable`` turns from 0 to 1 is taken then.
 #. The controller lowers ``pcie_pm_l1_req`` to leave L1. The adapter sends an exit-L1
-   packet if it had sent an enter-L1 packet, and lowers ``pcie_pm_l1_ack`` within 4 core
-   cycles and 4 pcie_clk cycles. ``pcie_pm_exit`` is low after the first pcie_clk edge
-   that samples the request low.
+   packet if it had sent an enter-L1 packet. ``pcie_pm_l1_ack`` and ``pcie_pm_exit`` are
+   low after the first pcie_clk edge that samples the request low.
 #. An exit-L1 packet from the far end that arrives while ``pcie_pm_l1_ack`` is high
    raises ``pcie_pm_exit``, which stays high until ``pcie_pm_l1_req`` falls. A segment
    with a bad HEC and a USB4 reset raise it too, since either may have lost the far end's
@@ -441,13 +440,19 @@ The adapter emulates L1 toward the controller with three levels on pcie_clk.
 
 If the request falls before the enter-L1 packet has been committed, that packet is still
 sent, the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on
-the core's copy of the request, so a request that falls just before the commit can still
-give ``pcie_pm_l1_ack`` a short pulse, which ends within 4 core cycles and 4 pcie_clk
-cycles of the fall. The order in which ``pcie_pm_l1_ack`` rises and the enter-L1 packet
-appears on ``usb_out`` is free, but the acknowledge never rises without that packet.
-``pcie_pm_exit`` follows the request through one register, so it is low after every
-pcie_clk edge that samples the request low and never rises while the request is low, even
-if the far end's exit-L1 packet arrives in the meantime. The adapter does not hold back
+the core's copy of the request, so the packet can also be committed just after the fall.
+The order in which ``pcie_pm_l1_ack`` rises and the enter-L1 packet appears on ``usb_out``
+is free, but the acknowledge never rises without that packet.
+
+``pcie_pm_l1_ack`` and ``pcie_pm_exit`` follow the request through one register, so they
+are low after every pcie_clk edge that samples the request low and never rise while the
+request is low, even if the far end's exit-L1 packet arrives in the meantime. They also
+stay low at the five pcie_clk edges after each edge that samples the request low, because
+the levels of the residency that has ended can still be on their way back from the core.
+A request that falls and rises again, even for one cycle, is a new one. In it the
+acknowledge rises only after its own enter-L1 packet, and ``pcie_pm_exit`` only for an
+exit-L1 packet, a segment with a bad HEC or a USB4 reset that comes while
+``pcie_pm_l1_ack`` is high. The adapter does not hold back
 receive traffic in L1, and packets from the far end are offered on ``pcie_out`` as usual.
 
 Enter-L1 and exit-L1 packets from the far end set and clear ``LINK_STATUS.remote_l1``.
@@ -598,8 +603,10 @@ value at most 5 us old. The exchange of snapshots stops while ``ring_rst_n`` or
 ``core_rst_n`` is low. When the later of the two is released, the registers take the core's
 snapshot at the third ring_clk edge after the release (the first rising edge after the
 release counts as the first), and the next snapshot lands three edges later. Up to that
-third edge the registers keep what they held. The core keeps its snapshot through a ring
-reset and clears it in a core reset, which gives the following.
+third edge the registers keep what they held. A core reset reaches the ring's copy at the
+first ring_clk edge after it falls, so a snapshot that lands at that edge lands whole, and
+every read returns a value that the register held. The core keeps its snapshot through a
+ring reset and clears it as a core reset ends, which gives the following.
 
 * After a ring reset alone the registers read 0 while the node is in reset, and the first
   flit that the node handles, at the third edge, already reads the snapshot from before

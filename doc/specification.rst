@@ -626,8 +626,8 @@ then. When the packet is committed to be sent, which spends its credit, the unit
 packet (only if it had sent the enter-L1 packet) and lowers the acknowledge. If the
 request falls before the enter-L1 packet is committed, the enter-L1 packet still goes out,
 the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on the
-core's copy of the request, so a request that falls just before the commit can still give
-``pcie_pm_l1_ack`` a short pulse. The encapsulator sends a requested link-state packet
+core's copy of the request, so the enter-L1 packet can also be committed just after the
+fall. The PCIe port gates the acknowledge with the request, so it does not rise then. The encapsulator sends a requested link-state packet
 ahead of any stored packet that has not started.
 
 A PCIe reset takes away the controller's request, so a PCIe reset while our side is in L1
@@ -646,7 +646,13 @@ exit-L1 packet clears it. An exit-L1 packet that arrives while our side is in L1
 raises ``pcie_pm_exit``, which stays high until the controller lowers its request. The
 core's copy of the request is several cycles late, so the PCIe port gates
 ``pcie_pm_exit`` with the request itself, and the exit never rises once the request has
-fallen. A
+fallen. For the same reason the acknowledge and exit levels that come back after the request
+falls can still be those of the residency that has ended. The core clears both within 5
+core cycles of the port's copy falling, and the port's synchronizer passes them on two
+pcie_clk edges later, or three when a flop resolves late. The port therefore gates
+``pcie_pm_l1_ack`` with the request as well, and holds both outputs low at the five
+pcie_clk edges after each edge that samples the request low, so a request that falls for
+one cycle and rises again starts with both low. A
 segment with a bad HEC and a USB4 reset raise it too, since either may have lost the far
 end's exit-L1 packet. A wake without cause costs the controller only one L1 exit. Both
 sides can be in L1 at once, and each enters and leaves on its own. The adapter does not
@@ -843,11 +849,29 @@ and a packet could then be half committed or a slot freed twice. So in the four 
 synchronizers only the first flop has the asynchronous clear. The second flop has none and
 is the synchronizer of the assertion. It takes the cleared first stage at the next core_clk
 edge, so a reset begins at a core_clk edge as well as ending at one. It is released at the
-second edge, like the others. In pcie_clk, usb_clk and ring_clk both flops are cleared at
-once, as the control flops that those resets reach in their domain are all ones that they
-reset. The one exception is the enable of the ring's copy of the status, so a core reset
-that falls close to a ring_clk edge can leave that copy a mix of two snapshots until the
-next snapshot lands.
+second edge, like the others. The ring_clk crossing reset, the AND of
+``core_rst_n`` and ``ring_rst_n``, is built the same way, because it reaches the enable of
+the ring's 98-bit copy of the status, which it does not reset. Cleared at once, a core reset
+that falls close to a ring_clk edge at which a snapshot lands would reach the enables of
+some bits before the edge and of others after it, and leave the copy a mix of two
+snapshots. In pcie_clk and usb_clk, and for the ring node's own reset, both flops are
+cleared at once, as the control flops that those resets reach in their domain are all ones
+that they reset.
+
+The ring can therefore still copy the snapshot at its first edge after a core reset falls,
+and the core must not change the snapshot before then. The core clears its snapshot as the
+reset ends, at its first core_clk edge out of reset, and not as it begins. Since
+``core_rst_n`` is low for at least two ring_clk cycles, the ring has stopped copying by
+then, and the cleared snapshot is in place long before the ring's first copy after the
+release, at its third edge.
+
+The drop and framing-error counts that a unit has registered but not yet passed to the
+status counters run on the core reset, not on the unit's link reset. A bad segment's drops
+are owed from the edge that registers its HEC or protocol error, and they count out one a
+cycle, up to 17 for a packet of 16 stored segments. A USB4 or PCIe reset that comes later
+cuts the packet but not those counts, so ``RX_DROPS`` always counts a segment that
+``HEC_ERRORS`` or ``PROTOCOL_ERRORS`` counts, with the stored segments of its packet, and
+``FRAMING_ERRORS`` counts every framing error of a beat that the parser has finished.
 
 A reset of either end of a crossing resets both ends, the far end through the reset
 synchronizers below, whose raw input is the AND of both resets. Every ``valid`` and
@@ -867,7 +891,8 @@ crossing. A USB4 reset wakes a controller in L1 on purpose (see *Link state and 
    * - ``core_rst_sync_n``
      - core_clk
      - core_rst_n
-     - both buffer managers, credit state, core side of the registers
+     - both buffer managers, credit state, core side of the registers, drop and
+       framing-error counts still owed to the counters
    * - ``core_pcie_rst_n``
      - core_clk
      - core_rst_n and pcie_rst_n

@@ -18,14 +18,20 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR
 # RTL's link_state[1:0] are link_state[0], link_state[2] and _74572_ here, and pm_ack_level
 # shares their next-state logic.
 ECO_HOP_IDS = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10,u_registers.cfg_tx_hop_id[$(bit)] u_registers.cfg_rx_hop_id[$(bit)])
+ECO_SNAPSHOT = $(foreach bit,$(shell seq 0 97),u_registers.core_snapshot[$(bit)])
 ECO_REGISTERS = u_registers.cfg_loaded u_credit_link.grant_step u_credit_link.regrant \
   u_credit_link.tx_credit_ok u_credit_link.link_state[0] u_credit_link.link_state[2] _74572_ \
   u_credit_link.pm_ack_level u_pcie_port.pcie_pm_exit u_ingress_parser.stat_packet \
   u_registers.config_toggle u_registers.hop_id_toggle u_registers.u_hop_id_toggle_sync.stage \
-  u_registers.u_hop_id_toggle_sync.q u_registers.hop_id_toggle_seen $(ECO_HOP_IDS)
+  u_registers.u_hop_id_toggle_sync.q u_registers.hop_id_toggle_seen $(ECO_HOP_IDS) \
+  $(foreach bit,0 1 2,u_pcie_port.exit_hold[$(bit)]) u_pcie_port.pcie_pm_l1_ack \
+  $(foreach bit,0 1 2 3 4 5 6,u_decapsulator.drop_count[$(bit)]) u_decapsulator.stat_drop \
+  $(foreach bit,0 1 2,u_ingress_parser.error_backlog[$(bit)]) u_ingress_parser.stat_framing_error \
+  u_registers.core_in_reset $(ECO_SNAPSHOT)
 
-# The core_clk reset synchronizers' output flops, which lose their asynchronous clear
-ECO_REPLACE = $(foreach sync,core core_pcie core_usb core_ring,u_$(sync)_rst_sync.rst_out_n)
+# The output flops of the core_clk reset synchronizers and of the ring_clk crossing reset
+# synchronizer, which lose their asynchronous clear
+ECO_REPLACE = $(foreach sync,core core_pcie core_usb core_ring ring_core,u_$(sync)_rst_sync.rst_out_n)
 
 # The stage keeps its own thread count, so that it repeats exactly whatever NUM_CORES is
 ECO_THREADS = 8

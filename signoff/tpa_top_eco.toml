@@ -93,9 +93,9 @@ reason = "scan flops are swapped in at the floorplan and stitched after the firs
 
 # Clock-domain crossings
 
-# In core_clk the raw reset may clear only the first flop of each synchronizer. The second
-# flop has no clear and is the synchronizer of the assertion, so a reset that clears it fails
-# this entry.
+# In core_clk, and for the crossing reset in ring_clk, the raw reset may clear only the first
+# flop of each synchronizer. The second flop has no clear and is the synchronizer of the
+# assertion, so a reset that clears it fails these entries.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
@@ -105,8 +105,14 @@ reason = "in core_clk each reset clears the first flop of a two-stage reset sync
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
-to = ["u_pcie_side_rst_sync.*", "u_usb_side_rst_sync.*", "u_ring_rst_sync.*", "u_ring_core_rst_sync.*"]
-reason = "in pcie_clk, usb_clk and ring_clk each reset asserts asynchronously and is released through a two-stage reset synchronizer"
+to = ["u_ring_rst_sync.*", "u_ring_core_rst_sync.stage"]
+reason = "in ring_clk the ring reset clears both flops of its synchronizer at once, since every ring_clk flop that it reaches is one that it resets, and it is released at the second edge; the crossing reset, the AND of the core and ring resets, clears only the first flop of its synchronizer, and the second flop, without a clear, is the synchronizer of the assertion, so the crossing reset begins and ends at a ring_clk edge and cuts the status copy whole"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
+to = ["u_pcie_side_rst_sync.*", "u_usb_side_rst_sync.*"]
+reason = "in pcie_clk and usb_clk each reset asserts asynchronously and is released through a two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,7 +158,7 @@ reason = "configuration words held on the ring side and copied into the core whe
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.core_snapshot"]
-reason = "status snapshot held in the core while the synchronized request and acknowledge complete"
+reason = "status snapshot held in the core while the synchronized request and acknowledge complete, and through a core reset, which clears it only as it ends, after the ring_clk crossing reset has cut the copy"
 
 
 # Faults that the ECO's bench must catch in the patched copy
@@ -212,11 +218,43 @@ fails = "bench"
 patch = "tests/cases/eco_fault_shared_toggle.patch"
 fails = "bench"
 
+# pcie_pm_exit of an ended L1 residency back in a request that fell for one cycle
+[[fault]]
+patch = "tests/cases/eco_fault_exit_unheld.patch"
+fails = "bench"
+
+# drops already owed to RX_DROPS lost to a USB4 reset
+[[fault]]
+patch = "tests/cases/eco_fault_drops_in_link_reset.patch"
+fails = "bench"
+
+# framing errors already owed to FRAMING_ERRORS lost to a PCIe reset
+[[fault]]
+patch = "tests/cases/eco_fault_framing_in_link_reset.patch"
+fails = "bench"
+
+# a core reset that cuts the snapshot landing at the next ring_clk edge
+[[fault]]
+patch = "tests/cases/eco_fault_ring_copy_async.patch"
+fails = "bench"
+
+# the core's snapshot cleared as a core reset begins, while the ring can still copy it
+[[fault]]
+patch = "tests/cases/eco_fault_snapshot_cleared_early.patch"
+fails = "bench"
+
 # the core_clk synchronizers' output flops with the asynchronous clear of release 1.0.1, in
 # the ECO layout's database
 [[fault]]
 name = "reset_clear_kept"
 build = "openroad -no_splash -no_init -exit tests/cases/eco_fault_reset_clear_kept.tcl"
+fails = "crossings:unlisted/full"
+
+# the ring_clk crossing reset synchronizer's output flop with the asynchronous clear of
+# release 1.0.1, in the ECO layout's database
+[[fault]]
+name = "ring_reset_clear_kept"
+build = "openroad -no_splash -no_init -exit tests/cases/eco_fault_ring_reset_clear_kept.tcl"
 fails = "crossings:unlisted/full"
 
 # Hand-off views of the released layout, committed under handoff/ and written by flow/handoff.sh
