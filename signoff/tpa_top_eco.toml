@@ -223,6 +223,11 @@ fails = "bench"
 patch = "tests/cases/eco_fault_exit_unheld.patch"
 fails = "bench"
 
+# pcie_pm_l1_ack of an ended L1 residency back in a request that fell for one cycle
+[[fault]]
+patch = "tests/cases/eco_fault_ack_unheld.patch"
+fails = "bench"
+
 # drops already owed to RX_DROPS lost to a USB4 reset
 [[fault]]
 patch = "tests/cases/eco_fault_drops_in_link_reset.patch"
