@@ -1449,10 +1449,12 @@ Functional ECO
 
 Release 1.1 is release 1.0.1's routed database with the changes that release 1.0.1's RTL
 needs, made without a new implementation: the wait of *Configuration after a core reset*,
-``pcie_pm_exit`` gated by the request (*Link state and L1*), ``TX_PACKETS`` counting the
-pushes that the transmit buffer accepts, one configuration update toggle for each register,
-and core_clk reset synchronizers whose assertion reaches core_clk logic at a core_clk edge
-(*Resets*). The frozen scripts still build release 1.0.1's layout, and ``make eco-final``
+``pcie_pm_l1_ack`` and ``pcie_pm_exit`` gated and held after each low sample of the request
+(*Link state and L1*), ``TX_PACKETS`` counting the pushes that the transmit buffer accepts,
+drop and framing-error counts that a link reset does not cut, one configuration update
+toggle for each register, core_clk reset synchronizers whose assertion reaches core_clk
+logic at a core_clk edge, and a ring_clk crossing reset that cuts the status copy at a
+ring_clk edge, with the snapshot cleared as a core reset ends (*Resets*). The frozen scripts still build release 1.0.1's layout, and ``make eco-final``
 (``flow/eco_functional.mk``) takes its ``6_final.odb`` through the steps below. No tool
 computes a functional patch, so the patch is taken from a second synthesis.
 
