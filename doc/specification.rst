@@ -1495,14 +1495,18 @@ Synthesis moves the change further than the RTL diff suggests. It recodes the tw
 ``link_state`` into four flops and one unnamed flop, and ``pm_ack_level`` shares their
 next-state logic, so the changed flops of the wait are ``link_state[0]``, ``link_state[2]``,
 the unnamed ``_74572_``, ``pm_ack_level``, ``grant_step``, ``regrant``, ``tx_credit_ok`` and
-the new ``cfg_loaded``. The other changes add ``pcie_pm_exit``, ``stat_packet``,
+the new ``cfg_loaded``. The other changes add ``pcie_pm_l1_ack``, ``pcie_pm_exit`` and the
+new three-bit ``exit_hold``, ``stat_packet``, the seven bits of ``drop_count`` with
+``stat_drop``, the three bits of ``error_backlog`` with ``stat_framing_error``,
 ``config_toggle``, the 22 bits of the core's HopID copy and the new ``hop_id_toggle``,
-``hop_id_toggle_seen`` and the two flops of ``u_hop_id_toggle_sync``, and replace the output
-flops of the four core_clk reset synchronizers (``u_core_rst_sync``,
-``u_core_pcie_rst_sync``, ``u_core_usb_rst_sync`` and ``u_core_ring_rst_sync``), which lose
-their asynchronous clear. The random-pattern pass finds 27 changed inputs, the proof rounds
-five more, and ABC's ``cec`` proves the other 21,768 register and macro inputs equal. The
-stage copies 335 cone cells.
+``hop_id_toggle_seen`` and the two flops of ``u_hop_id_toggle_sync``, the 98 bits of
+``core_snapshot`` and the new ``core_in_reset``. They replace the output flops of the four
+core_clk reset synchronizers (``u_core_rst_sync``, ``u_core_pcie_rst_sync``,
+``u_core_usb_rst_sync`` and ``u_core_ring_rst_sync``) and of the ring_clk crossing reset
+synchronizer (``u_ring_core_rst_sync``), which lose their asynchronous clear. The
+random-pattern pass finds 138 changed inputs, the proof rounds five more, and ABC's ``cec``
+proves the other 21,655 register and macro inputs equal. The stage copies 730 cone cells,
+most of them the 98 input multiplexers of the snapshot, whose hold and clear changed.
 
 The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this comparison.
 
@@ -1515,31 +1519,33 @@ The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this compa
      - Derived from
    * - ``cells_moved``
      - 0
-     - every start cell locked during placement; the four replaced flops take the places of
+     - every start cell locked during placement; the five replaced flops take the places of
        the flops that they replace
    * - ``cells_added``
-     - 344
-     - 335 cells of the copied cones, the five new flops and the four replacing flops, and
+     - 744
+     - 730 cells of the copied cones, the nine new flops and the five replacing flops, and
        no repair
    * - ``cells_removed``
-     - 111
-     - 107 gates that drove only the replaced inputs, and the four replaced flops
+     - 393
+     - 388 gates that drove only the replaced inputs, and the five replaced flops
    * - ``nets_rerouted``
-     - 703
-     - 581 nets that are new or whose pins changed, the 107 nets of the removed gates, and
-       15 held nets that the route frees: 8 that earlier routes named and 7 whose wires meet
-       the shapes of new cells (three of ``cfg_loaded``, three of ``hop_id_toggle`` and one
-       of ``u_hop_id_toggle_sync.stage``)
+     - 1,762
+     - 1,342 nets that are new or whose pins changed, the 388 nets of the removed gates,
+       and 32 held nets that the route frees: 29 that earlier routes named and 3 whose wires
+       meet the shapes of new cells (one each of ``exit_hold[0]``, ``exit_hold[1]`` and
+       ``core_in_reset``)
 
 The new flops are ``SDFHx1_ASAP7_75t_L`` scan flops but for the two synchronizer flops,
 which are plain ``DFFHQNx1_ASAP7_75t_L`` like the other synchronizers'. ``hop_id_toggle``
 runs on ring_clk and joins the chain of ``u_ring_node.flit[49]`` ahead of
 ``u_registers.ring_status[4]``, behind the buffer that carries that flop's output to the ring
-read path as well; ``cfg_loaded`` and
-``hop_id_toggle_seen`` run on core_clk and join the chains of
-``u_encapsulator.last_segment_length[5]`` and ``u_registers.config_toggle_seen``. The new
-toggle crosses to core_clk through its own two-stage synchronizer, which the crossing check's
-synchronizer entry names. Run eco-5 records the ECO of these changes.
+read path as well. The three bits of ``exit_hold`` run on pcie_clk and join the chains of
+``u_pcie_port.in_skid_data[122]`` and ``u_pcie_port.pcie_in_ready``. ``cfg_loaded``,
+``core_in_reset`` and ``hop_id_toggle_seen`` run on core_clk and join the chains of
+``u_credit_link.link_state[3]``, ``u_encapsulator.command_length[3]`` and
+``u_registers.counts[4]``. The new toggle crosses to core_clk through its own two-stage
+synchronizer, which the crossing check's synchronizer entry names. Run eco-6 records the ECO
+of these changes.
 
 Cell count and FIFO depth
 =========================

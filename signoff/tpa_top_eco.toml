@@ -142,13 +142,13 @@ reason = "in core_clk each reset clears the first flop of a two-stage reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 to = ["u_ring_rst_sync.*", "u_ring_core_rst_sync.stage"]
 reason = "in ring_clk the ring reset clears both flops of its synchronizer at once, since every ring_clk flop that it reaches is one that it resets, and it is released at the second edge; the crossing reset, the AND of the core and ring resets, clears only the first flop of its synchronizer, and the second flop, without a clear, is the synchronizer of the assertion, so the crossing reset begins and ends at a ring_clk edge and cuts the status copy whole"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
+from = ["core_rst_n", "pcie_rst_n", "usb_rst_n"]
 to = ["u_pcie_side_rst_sync.*", "u_usb_side_rst_sync.*"]
 reason = "in pcie_clk and usb_clk each reset asserts asynchronously and is released through a two-stage reset synchronizer"
 
