@@ -603,9 +603,9 @@ value at most 5 us old. The exchange of snapshots stops while ``ring_rst_n`` or
 ``core_rst_n`` is low. When the later of the two is released, the registers take the core's
 snapshot at the third ring_clk edge after the release (the first rising edge after the
 release counts as the first), and the next snapshot lands three edges later. Up to that
-third edge the registers keep what they held. A core reset reaches the ring's copy at the
-first ring_clk edge after it falls, so a snapshot that lands at that edge lands whole, and
-every read returns a value that the register held. The core keeps its snapshot through a
+third edge the registers keep what they held. A core reset stops the ring's copies from the
+second ring_clk edge after it falls, so a snapshot that lands at the first edge still lands
+whole, and every read returns a value that the register held. The core keeps its snapshot through a
 ring reset and clears it as a core reset ends, which gives the following.
 
 * After a ring reset alone the registers read 0 while the node is in reset, and the first

@@ -627,8 +627,9 @@ packet (only if it had sent the enter-L1 packet) and lowers the acknowledge. If 
 request falls before the enter-L1 packet is committed, the enter-L1 packet still goes out,
 the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on the
 core's copy of the request, so the enter-L1 packet can also be committed just after the
-fall. The PCIe port gates the acknowledge with the request, so it does not rise then. The encapsulator sends a requested link-state packet
-ahead of any stored packet that has not started.
+fall. The PCIe port gates the acknowledge with the request, so it does not rise then. The
+encapsulator sends a requested link-state packet ahead of any stored packet that has not
+started.
 
 A PCIe reset takes away the controller's request, so a PCIe reset while our side is in L1
 takes it back to L0 as if the request had fallen: the unit sends an exit-L1 packet, which
@@ -856,7 +857,9 @@ that falls close to a ring_clk edge at which a snapshot lands would reach the en
 some bits before the edge and of others after it, and leave the copy a mix of two
 snapshots. In pcie_clk and usb_clk, and for the ring node's own reset, both flops are
 cleared at once, as the control flops that those resets reach in their domain are all ones
-that they reset.
+that they reset. A fall in the sampling window of an edge can still reset those flops one by
+one for a cycle, so a valid output can then carry data that is partly cleared (design
+review row 33).
 
 The ring can therefore still copy the snapshot at its first edge after a core reset falls,
 and the core must not change the snapshot before then. The core clears its snapshot as the
@@ -1454,7 +1457,8 @@ needs, made without a new implementation: the wait of *Configuration after a cor
 drop and framing-error counts that a link reset does not cut, one configuration update
 toggle for each register, core_clk reset synchronizers whose assertion reaches core_clk
 logic at a core_clk edge, and a ring_clk crossing reset that cuts the status copy at a
-ring_clk edge, with the snapshot cleared as a core reset ends (*Resets*). The frozen scripts still build release 1.0.1's layout, and ``make eco-final``
+ring_clk edge, with the snapshot cleared as a core reset ends (*Resets*). The frozen
+scripts still build release 1.0.1's layout, and ``make eco-final``
 (``flow/eco_functional.mk``) takes its ``6_final.odb`` through the steps below. No tool
 computes a functional patch, so the patch is taken from a second synthesis.
 

@@ -158,3 +158,14 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck); 702 nets rerouted against 703
      - 7,586 standard cells
+   * - `eco-6 <eco-6.rst>`_
+     - 3486fe5, 07e3a3d
+     - functional ECO of the patch with the L1, drop-count and status-copy mends;
+       ``make signoff`` on 07e3a3d: SIGNOFF PASS on both layouts (31 checks on the ECO's)
+       and every own check
+     - +30.3 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router and deck); 1,760 nets rerouted against 1,762
+     - 7,597 standard cells
