@@ -40,7 +40,7 @@ The review of the mends (design review, row 33 and the acknowledge's part of row
 that ``pcie_pm_l1_ack`` came back from an ended residency in the same way, so the port gates
 and holds it too, and the l1_exit run checks it; that check failed on a port whose
 acknowledge follows the level alone. On the mended patch all twelve runs pass, and each of
-the eight new faults under ``tests/cases`` fails the bench or, for ``ring_reset_clear_kept``,
+the seven new faults under ``tests/cases`` fails the bench or, for ``ring_reset_clear_kept``,
 the crossing check.
 
 The stage
