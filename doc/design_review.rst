@@ -12,7 +12,8 @@ at the ports, and rows 27 to 30 are the review of their mend, made on the requir
 the plan and the change alone. Rows 31 and 32, with row 28, are three defects of that mend
 found the same way. Row 33 comes from the review of their mend, made on the requirements,
 the plan and the change alone, which also found the acknowledge's part of row 31 and the
-framing errors of a beat cut by a reset in row 32. Runs of
+framing errors of a beat cut by a reset in row 32. Row 34 and the ring node's part of row
+33, which that ECO mends as well, were found by testing the patched RTL at the ports. Runs of
 the testbench are named by their ``+test`` value, and checks of the sign-off command by
 their names. A row marked as a sign-off check is judged on a synthesized or placed design,
 so it is covered by a later run of the flow and not by the testbench.
@@ -371,8 +372,29 @@ so it is covered by a later run of the flow and not by the testbench.
        0, a flit that was never sent. ``usb_credit_out_valid`` with its count can do the
        same as a USB4 reset falls.
      - minor
-     - None. The interface has every valid output fall at the first edge after a reset is
-       asserted, and the FIFO ends rely on the link ends' flops falling at once, so the
-       ring, PCIe and USB4 synchronizers keep their asynchronous clear. Listed among the
-       known weaknesses.
-     - not tested; zero-delay simulation applies the fall at one edge
+     - The ring reset synchronizer's output flop loses its asynchronous clear, as in the
+       crossing reset, so the node and the register defaults take the reset at the edge
+       after the first one that samples it low, and ``ring_out_valid`` falls there. The
+       PCIe and USB4 synchronizers keep their clear, because the FIFO ends rely on the link
+       ends' flops falling at once, and the far end's path reset and the controller's
+       data-link reset discard what leaves as they fall. Listed among the known weaknesses.
+     - ring run of the patched bench, a ring reset between edges with a flit and a
+       request in the node (fault ``tests/cases/eco_fault_ring_node_async.patch``);
+       crossings, a sign-off check: the ring_clk reset entry admits only the first flop
+       of each ring_clk synchronizer (fault ``ring_node_clear_kept``). The PCIe and USB4
+       part is not tested, since zero-delay simulation applies the fall at one edge.
+   * - 34
+     - Full mode, ``l1_enable`` at 1 and every credit spent. The controller raises
+       ``pcie_pm_l1_req``, and the enter-L1 packet waits for a credit. The controller
+       lowers the request, sends a TLP, raises the request again and holds it, and then
+       the far end grants. ``usb_out`` carries the enter-L1 packet and the TLP, and
+       ``pcie_pm_l1_ack`` rises, but no exit-L1 packet is sent, since the core judges the
+       request only at the commit. Reduced mode, and a request low for one pcie_clk cycle,
+       do the same.
+     - moderate
+     - The core notes a fall of its copy of the request while the enter-L1 packet waits,
+       and at the commit goes to the exit-L1 packet. The request that is high then is a
+       new one and waits for its own enter-L1 packet, after the TLP.
+     - l1_exit run of the patched bench, the request withdrawn and raised again while
+       the enter-L1 packet waits, with and without a TLP between, in both modes (fault
+       ``tests/cases/eco_fault_withdrawn_ignored.patch``)

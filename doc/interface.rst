@@ -439,8 +439,12 @@ The adapter emulates L1 toward the controller with three levels on pcie_clk.
    exit-L1 packet.
 
 If the request falls before the enter-L1 packet has been committed, that packet is still
-sent, the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on
-the core's copy of the request, so the packet can also be committed just after the fall.
+sent, the exit-L1 packet follows it, and the acknowledge stays low. This holds even if the
+request is high again when the packet is committed. The request that is high then is a new
+one, so the adapter waits for its transmit side to be idle again, sends the new request's
+own enter-L1 packet after the exit-L1 packet and any packet stored in the meantime, and
+only then raises the acknowledge. The fall is judged on the core's copy of the request, so
+the packet can also be committed just after the fall.
 The order in which ``pcie_pm_l1_ack`` rises and the enter-L1 packet appears on ``usb_out``
 is free, but the acknowledge never rises without that packet.
 
@@ -571,7 +575,9 @@ registers change nothing. The counters are 16 bits, wrap, and are cleared only b
 
 ``CONTROL`` and ``HOP_ID`` are held in the ring domain. The core's copy of each register
 follows the writes to that register within 100 ns after the answer leaves the node, and
-both copies are reloaded after a core reset. A write of one register leaves the core's copy
+both copies are reloaded after a core reset. A write that the node answers as a ring reset
+begins is the exception, since the reset undoes it at the next ring_clk edge and the core
+never takes it (*Resets at the ports*). A write of one register leaves the core's copy
 of the other as it is, so after a ring reset the tunnel keeps each value until its register
 is written again. ``HOP_ID`` is written
 only while the tunnel is idle, and a change under traffic has no defined point between the
@@ -648,10 +654,14 @@ released.
 
 No port accepts a transfer while the logic behind it is in reset. Ready and valid outputs
 fall at the first edge of the port's clock after the reset is asserted, and a beat that
-moves at that edge is lost. After the last of the resets that hold a port is released, the
-port comes back at fixed edges of its own clock, except for the first grant after a core
-reset, which waits for the configuration and is given as a time. The first rising edge after
-the release is edge 1.
+moves at that edge is lost. The ring node is the exception. It takes ``ring_rst_n`` at one
+edge, the one after the first ring_clk edge that samples the reset low, so ``ring_out_valid``
+falls a cycle later than the other outputs. The flit that leaves at the first edge leaves
+whole, and the flit that enters at that edge is lost.
+
+After the last of the resets that hold a port is released, the port comes back at fixed
+edges of its own clock, except for the first grant after a core reset, which waits for the
+configuration and is given as a time. The first rising edge after the release is edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -738,8 +748,12 @@ edge 5 after the release of ``usb_rst_n``.
        No link-state packet is sent. The ring node keeps answering.
    * - ``ring_rst_n``
      - ``ring_out_valid``
-     - Flits in the node are lost, and so are flits that arrive at the first two ring_clk
-       edges after the release. From the third edge on every flit is handled. The
+     - The flit that the node passes on at the first ring_clk edge that samples the
+       reset low leaves whole. If it is a request to the node, it is answered, but a
+       write that it carries is undone at the next edge and never reaches the core. The
+       flit that enters at that first edge is lost, and so are flits that arrive later in
+       the reset and at the first two ring_clk edges after the release. From the third
+       edge on every flit is handled. The
        registers return to their reset values, the core keeps its configuration, and the
        tunnel does not notice.
 

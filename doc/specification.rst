@@ -625,9 +625,13 @@ then. When the packet is committed to be sent, which spends its credit, the unit
 ``pcie_pm_l1_ack``. When the controller lowers the request, the unit sends an exit-L1
 packet (only if it had sent the enter-L1 packet) and lowers the acknowledge. If the
 request falls before the enter-L1 packet is committed, the enter-L1 packet still goes out,
-the exit-L1 packet follows it, and the acknowledge stays low. The fall is judged on the
-core's copy of the request, so the enter-L1 packet can also be committed just after the
-fall. The PCIe port gates the acknowledge with the request, so it does not rise then. The
+the exit-L1 packet follows it, and the acknowledge stays low. The unit notes a fall that the
+core's copy shows while the packet waits, so this holds even if the request is high again
+at the commit. The request that is high then is a new one. The unit goes back to L0 after
+the exit-L1 packet and takes it like any request, with its own enter-L1 packet once the
+transmit side is idle again. The fall is judged on the core's copy of the request, so the
+enter-L1 packet can also be committed just after the fall. The PCIe port gates the
+acknowledge with the request, so it does not rise then. The
 encapsulator sends a requested link-state packet ahead of any stored packet that has not
 started.
 
@@ -855,11 +859,17 @@ second edge, like the others. The ring_clk crossing reset, the AND of
 the ring's 98-bit copy of the status, which it does not reset. Cleared at once, a core reset
 that falls close to a ring_clk edge at which a snapshot lands would reach the enables of
 some bits before the edge and of others after it, and leave the copy a mix of two
-snapshots. In pcie_clk and usb_clk, and for the ring node's own reset, both flops are
-cleared at once, as the control flops that those resets reach in their domain are all ones
-that they reset. A fall in the sampling window of an edge can still reset those flops one by
-one for a cycle, so a valid output can then carry data that is partly cleared (design
-review row 33).
+snapshots. The ring node's own reset is built the same way. It resets every ring_clk flop
+that it reaches, but cleared at once, a fall close to an edge would clear the node's flit
+and its valid one by one, and the next node would take a flit that was never sent. So the
+node and the register defaults take the reset together at the edge after the first ring_clk
+edge that samples ``ring_rst_n`` low, and the flit that the node passes on at that first
+edge leaves whole. In pcie_clk and usb_clk both flops are cleared at once, as the control
+flops that those resets reach in their domain are all ones that they reset. A fall in the
+sampling window of an edge can still reset those flops one by one for a cycle, so
+``usb_credit_out`` or ``pcie_out`` can then carry data that is partly cleared. The path
+reset of the far end and the controller's data-link reset, which the integration notes
+require with these resets, discard it (design review row 33).
 
 The ring can therefore still copy the snapshot at its first edge after a core reset falls,
 and the core must not change the snapshot before then. The core clears its snapshot as the
@@ -962,8 +972,9 @@ The table below gives the effect of each reset alone.
        and takes no L1 request until that copy has landed (*Configuration after a core
        reset*). The receive side then grants all 64 credits.
    * - ``ring_rst_n``
-     - Resets the ring node and the register defaults. The core keeps its last
-       configuration, and it sees no configuration update, because the toggle crossing
+     - Resets the ring node and the register defaults at the second ring_clk edge after
+       the fall, so the flit that leaves at the first edge leaves whole. The core keeps
+       its last configuration, and it sees no configuration update, because the toggle crossing
        is reset at both ends. The tunnel does not notice.
 
 The ring side sends the held words again because a core reset clears the core's copy while
@@ -1486,10 +1497,10 @@ computes a functional patch, so the patch is taken from a second synthesis.
    route mirrored, and checks placement, connectivity and antennas. The DEF of every net
    outside the route set must then equal the placed database's. A held net whose wires
    overlap a new cell's pin or obstruction, or come closer to it than the layer's spacing, is
-   routed again too, since the router checks only what it routes. A clock net keeps its
-   wires: a new cell that meets one, or whose pin one covers, is mirrored about its vertical
-   axis in place. A route that ends with violations frees the held nets and mirrors the new
-   cells that it names and runs again, three times at most; ``flow/eco_functional_named.txt``
+   routed again too, since the router checks only what it routes. A clock or supply net
+   keeps its wires: a new cell that meets one, or whose pin one covers, is mirrored about its
+   vertical axis in place. A route that ends with violations frees the held nets and mirrors
+   the new cells that it names and runs again, three times at most; ``flow/eco_functional_named.txt``
    lists what earlier routes of this patch named, so that the first route is the last.
 5. The timing rounds of the post-route ECO run in every mode, and then the final report, the
    extraction and the GDS. A round that repairs something is routed in the database by
@@ -1702,7 +1713,21 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
    * - ring
      - Reads and writes of every register, back-to-back flits, forwarding of flits for
        other nodes and of answers, writes to read-only and unused addresses, and counter
-       reads against the traffic sent.
+       reads against the traffic sent. A ring reset between edges with a flit, a read of
+       ``HOP_ID`` and a write of ``CONTROL`` held in the node, each of which must leave
+       whole at the first edge, and a ring reset followed by a write of one register
+       alone.
+   * - l1_exit
+     - The far end's exit-L1 packet swept across the fall of the request in 0.5 ns steps,
+       the request low for 1, 2 and 3 pcie_clk cycles in L1 and then an exit-L1 packet,
+       and a request withdrawn and raised again while its enter-L1 packet waits for a
+       credit, with and without a TLP between, with the credits granted at once and one
+       packet at a time. Both modes. Every run checks after each pcie_clk edge that
+       ``pcie_pm_l1_ack`` and ``pcie_pm_exit`` are low after a low sample of the request.
+   * - pcie_reset_count
+     - A PCIe reset just after a TLP's last beat, in full mode and at equal clocks, with
+       ``TX_PACKETS`` against the packets sent, and a PCIe reset 3.25 to 12.25 ns after a
+       beat of four framing-error DWs, with ``FRAMING_ERRORS`` at +4 or +0.
    * - core_reset
      - The wait after a core reset (*Configuration after a core reset*), with ``HOP_ID`` and
        ``CONTROL`` written to values other than their reset values. A core reset alone in
@@ -1720,7 +1745,8 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH
        earliest grant, and the grants of 3 or 4 (full) or 6 or 7 (reduced) after it.
 
 The bench of release 1.1 is the one under ``tb/`` with the patch ``eco/hold_config.patch``,
-which adds the core_reset run and changes the resets run in three places. The far end no
+which adds the core_reset, l1_exit and pcie_reset_count runs and changes the resets run in
+three places. The far end no
 longer holds back after a core reset, the edge-5 rule for the first grant applies after a
 USB4 reset alone, and in full mode a segment sent at edge 7 after a core reset, before the
 far end holds a credit, must be dropped and counted as a protocol error. The far-end model

@@ -14,14 +14,13 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR
 
 # Registers and macro inputs whose next-state function differs between the two netlists, as
 # the proof in eco_functional_cones.py finds them; the stage stops when the list changes.
-# Synthesis recodes the two-bit link_state into flops link_state[0] to [3] and _74572_, so the
-# RTL's link_state[1:0] are link_state[0], link_state[2] and _74572_ here, and pm_ack_level
-# shares their next-state logic.
+# Synthesis recodes the two-bit link_state into flops link_state[0] to [3] and _74572_, whose
+# next-state logic the patch changes in every one, and pm_ack_level shares it.
 ECO_HOP_IDS = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10,u_registers.cfg_tx_hop_id[$(bit)] u_registers.cfg_rx_hop_id[$(bit)])
 ECO_SNAPSHOT = $(foreach bit,$(shell seq 0 97),u_registers.core_snapshot[$(bit)])
 ECO_REGISTERS = u_registers.cfg_loaded u_credit_link.grant_step u_credit_link.regrant \
-  u_credit_link.tx_credit_ok u_credit_link.link_state[0] u_credit_link.link_state[2] _74572_ \
-  u_credit_link.pm_ack_level u_pcie_port.pcie_pm_exit u_ingress_parser.stat_packet \
+  u_credit_link.tx_credit_ok $(foreach bit,0 1 2 3,u_credit_link.link_state[$(bit)]) _74572_ \
+  u_credit_link.pm_ack_level u_credit_link.enter_withdrawn u_pcie_port.pcie_pm_exit u_ingress_parser.stat_packet \
   u_registers.config_toggle u_registers.hop_id_toggle u_registers.u_hop_id_toggle_sync.stage \
   u_registers.u_hop_id_toggle_sync.q u_registers.hop_id_toggle_seen $(ECO_HOP_IDS) \
   $(foreach bit,0 1 2,u_pcie_port.exit_hold[$(bit)]) u_pcie_port.pcie_pm_l1_ack \
@@ -31,7 +30,7 @@ ECO_REGISTERS = u_registers.cfg_loaded u_credit_link.grant_step u_credit_link.re
 
 # The output flops of the core_clk reset synchronizers and of the ring_clk crossing reset
 # synchronizer, which lose their asynchronous clear
-ECO_REPLACE = $(foreach sync,core core_pcie core_usb core_ring ring_core,u_$(sync)_rst_sync.rst_out_n)
+ECO_REPLACE = $(foreach sync,core core_pcie core_usb core_ring ring ring_core,u_$(sync)_rst_sync.rst_out_n)
 
 # The stage keeps its own thread count, so that it repeats exactly whatever NUM_CORES is
 ECO_THREADS = 8

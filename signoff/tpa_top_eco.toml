@@ -131,9 +131,9 @@ reason = "scan flops are swapped in at the floorplan and stitched after the firs
 
 # Clock-domain crossings
 
-# In core_clk, and for the crossing reset in ring_clk, the raw reset may clear only the first
-# flop of each synchronizer. The second flop has no clear and is the synchronizer of the
-# assertion, so a reset that clears it fails these entries.
+# In core_clk and ring_clk the raw reset may clear only the first flop of each synchronizer.
+# The second flop has no clear and is the synchronizer of the assertion, so a reset that
+# clears it fails these entries.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pcie_rst_n", "usb_rst_n", "ring_rst_n"]
@@ -143,8 +143,8 @@ reason = "in core_clk each reset clears the first flop of a two-stage reset sync
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-to = ["u_ring_rst_sync.*", "u_ring_core_rst_sync.stage"]
-reason = "in ring_clk the ring reset clears both flops of its synchronizer at once, since every ring_clk flop that it reaches is one that it resets, and it is released at the second edge; the crossing reset, the AND of the core and ring resets, clears only the first flop of its synchronizer, and the second flop, without a clear, is the synchronizer of the assertion, so the crossing reset begins and ends at a ring_clk edge and cuts the status copy whole"
+to = ["u_ring_rst_sync.stage", "u_ring_core_rst_sync.stage"]
+reason = "in ring_clk the ring reset and the crossing reset, the AND of the core and ring resets, each clear only the first flop of a two-stage reset synchronizer, which releases them at the second edge, and the second flop, without a clear, is the synchronizer of the assertion, so each reset begins and ends at a ring_clk edge, the ring node and the register defaults take the ring reset at one edge and the crossing reset cuts the status copy whole"
 
 [[crossing]]
 scheme = "reset"
@@ -286,6 +286,16 @@ fails = "bench"
 patch = "tests/cases/eco_fault_snapshot_cleared_early.patch"
 fails = "bench"
 
+# an L1 request that fell while its enter-L1 packet waited taken as the same request
+[[fault]]
+patch = "tests/cases/eco_fault_withdrawn_ignored.patch"
+fails = "bench"
+
+# the ring node cleared at the first ring_clk edge of a ring reset
+[[fault]]
+patch = "tests/cases/eco_fault_ring_node_async.patch"
+fails = "bench"
+
 # the core_clk synchronizers' output flops with the asynchronous clear of release 1.0.1, in
 # the ECO layout's database
 [[fault]]
@@ -298,6 +308,13 @@ fails = "crossings:unlisted/full"
 [[fault]]
 name = "ring_reset_clear_kept"
 build = "openroad -no_splash -no_init -exit tests/cases/eco_fault_ring_reset_clear_kept.tcl"
+fails = "crossings:unlisted/full"
+
+# the ring reset synchronizer's output flop with the asynchronous clear of release 1.0.1, in
+# the ECO layout's database
+[[fault]]
+name = "ring_node_clear_kept"
+build = "openroad -no_splash -no_init -exit tests/cases/eco_fault_ring_node_clear_kept.tcl"
 fails = "crossings:unlisted/full"
 
 # Hand-off views of the released layout, committed under handoff/ and written by flow/handoff.sh
