@@ -1500,8 +1500,12 @@ computes a functional patch, so the patch is taken from a second synthesis.
    routed again too, since the router checks only what it routes. A clock or supply net
    keeps its wires: a new cell that meets one, or whose pin one covers, is mirrored about its
    vertical axis in place. A route that ends with violations frees the held nets and mirrors
-   the new cells that it names and runs again, three times at most; ``flow/eco_functional_named.txt``
-   lists what earlier routes of this patch named, so that the first route is the last.
+   the new cells that it names and runs again, three times at most. A violation between two
+   routed nets, or at a cell already mirrored, frees the held nets whose wires on M1 to M3
+   pass over the new cells beside it. Where there are none, the new cell is named to move,
+   and step 3 then places it again outside a blockage over its row, 2 um to each side, with
+   every other cell locked. ``flow/eco_functional_named.txt`` lists what earlier routes of
+   this patch named, so that the first route is the last.
 5. The timing rounds of the post-route ECO run in every mode, and then the final report, the
    extraction and the GDS. A round that repairs something is routed in the database by
    ``flow/eco_functional_route.tcl``, neighbours included; no round repaired anything.

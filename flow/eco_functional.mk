@@ -84,7 +84,7 @@ eco-functional:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_2_eco_functional \
 	  ECO_INPUT=$(CURDIR)/$(ECO_START) ECO_CONES=$(CURDIR)/$(ECO_OBJECTS)/eco_cones.tcl \
 	  ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_placed.odb ECO_NETS=$(CURDIR)/$(ECO_OBJECTS)/eco_nets.txt \
-	  ECO_CELLS=$(CURDIR)/$(ECO_OBJECTS)/eco_cells.txt \
+	  ECO_CELLS=$(CURDIR)/$(ECO_OBJECTS)/eco_cells.txt ECO_NAMED=$(CURDIR)/flow/eco_functional_named.txt \
 	  ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_functional.rpt
 
 # Detailed routing of the nets without wires, with every other net held: the placed database
@@ -93,7 +93,7 @@ eco-functional:
 # shapes are routed again, and new cells under a clock net's wire are mirrored in place. A
 # route that ends with violations adds the held nets and new cells that it names to the list
 # and runs again, three times at most. flow/eco_functional_named.txt gives what earlier routes
-# named, so that the first route here is the last.
+# named, so that the first route here is the last, and the new cells that the placement moves.
 ECO_ROUTE = $(ECO_OBJECTS)/route
 ECO_ROUTE_ITERATIONS = 20
 ECO_HELD = python3 flow/eco_functional_held.py
@@ -117,7 +117,8 @@ eco-functional-route:
 	    break; \
 	  fi; \
 	  if [ $$attempt = 3 ]; then echo "detailed routing failed three times"; exit 1; fi; \
-	  $(ECO_HELD) named --drc $(ECO_REPORTS)/5_2_eco_functional_route_$${attempt}_drc.rpt --geometry $(ECO_ROUTE)/geometry.txt \
+	  $(ECO_HELD) named --drc $(ECO_REPORTS)/5_2_eco_functional_route_$${attempt}_drc.rpt --def $(ECO_ROUTE)/placed.def \
+	    --geometry $(ECO_ROUTE)/geometry.txt \
 	    --route $(ECO_ROUTE)/route.txt --mirror $(ECO_ROUTE)/mirror.txt --named $(ECO_ROUTE)/named.txt || exit 1; \
 	done
 	$(ECO_HELD) wires --def $(ECO_ROUTE)/routed.def --out $(ECO_ROUTE)/routed.wires

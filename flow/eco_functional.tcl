@@ -381,6 +381,55 @@ if {$moved > 0} {
   utl::error FLW 955 "$moved start cells moved in placement"
 }
 
+# New cells whose pin access an earlier route found blocked in both orientations (the 'move'
+# lines of the named list) are placed again outside a hard blockage over their row, 2 um to
+# each side, with every other cell locked
+set moves {}
+foreach line [split [read [open $::env(ECO_NAMED)]] \n] {
+  set words [regexp -inline -all {\S+} [lindex [split $line #] 0]]
+  if {[lindex $words 0] eq "move"} {
+    lappend moves [lindex $words 1]
+  }
+}
+if {[llength $moves] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moves [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set blockages {}
+  foreach name $moves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [lsearch -exact $new_cells $inst] < 0} {
+      utl::error FLW 960 "Named cell $name to move is not a new cell"
+    }
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
+      [expr {[$box xMax] + $margin}] [$box yMax]]
+    dict set old_places $name [$inst getLocation]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $moves {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        touch $net
+      }
+    }
+    note "$name moved from [dict get $old_places $name] to [$inst getLocation]"
+  }
+}
+
 # Fill
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

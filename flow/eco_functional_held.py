@@ -11,7 +11,13 @@ route set stays open. Its wiring is then written back into the placed database.
            is mirrored about its vertical axis instead. Nets and cells that the router named in
            an earlier route (the named list) are freed or mirrored as well.
   named    the held nets and new cells that a route's violation report names, added to the
-           named list; exits 1 when it names nothing that can be freed or mirrored
+           named list; a clock or supply net keeps its wires and the new cell under the
+           violation is mirrored. A violation that neither resolves, between routed nets or
+           at a cell already mirrored, frees the held nets whose wires on M1 to M3 pass over
+           a new cell beside it, since they take the tracks of that cell's pin access. With
+           none to free, the new cell under the violation is named to move, which only the
+           placement step can do, so the stage must run again. Exits 1 when it names nothing
+           that the next route can use
   wires    the routed nets' wiring of the scratch route, one element a line, for the splice
   compare  the NETS entries of the placed and the spliced DEF: only the route set may differ
 """
@@ -40,15 +46,20 @@ def read_list(path):
     return names
 
 
-def read_named(path):
-    """The named list: 'net NAME' and 'mirror CELL' lines."""
+def read_named(path, moves=None):
+    """The named list: 'net NAME', 'mirror CELL' and 'move CELL' lines. The placement step
+    takes the moves, so only those who ask get them."""
     nets, cells = [], []
     for number, line in enumerate(open(path), 1):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        if len(words) != 2 or words[0] not in ("net", "mirror"):
+        if len(words) != 2 or words[0] not in ("net", "mirror", "move"):
             sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
+        if words[0] == "move":
+            if moves is not None:
+                moves.append(words[1])
+            continue
         (nets if words[0] == "net" else cells).append(words[1])
     return nets, cells
 
@@ -86,9 +97,9 @@ class Geometry:
             sys.exit(f"{path}: no new cells")
 
     def frozen_net(self, name):
-        """A clock net, or one with a non-default rule, keeps its wires."""
+        """A clock or supply net, or one with a non-default rule, keeps its wires."""
         sig_type, rule = self.nets[name]
-        return sig_type == "CLOCK" or rule != "-"
+        return sig_type in ("CLOCK", "POWER", "GROUND") or rule != "-"
 
     def cell_shapes(self, cell, orient=None):
         master, placed_orient, box = self.cells[cell]
@@ -454,11 +465,42 @@ def scratch(args):
     print(summary, file=report)
 
 
+ACCESS_LAYERS = ("M1", "M2", "M3")
+ACCESS_REACH = 500
+ACCESS_MARGIN = 270
+
+
+def held_wiring(path, geometry, routed):
+    """Shapes of every held net that may be freed, from the placed DEF."""
+    lines = open(path).read().split("\n")
+    sections = split_sections(lines)
+    ndr = nondefault_widths(lines, sections.get("NONDEFAULTRULES"))
+    nets_start, nets_end = sections["NETS"]
+    index = ShapeIndex()
+    for entry in net_entries(lines, nets_start, nets_end):
+        text = " ".join(line.strip() for line in entry)
+        name = text.split()[1]
+        if name in routed or "+ ROUTED" not in text or geometry.frozen_net(name):
+            continue
+        header, wiring = text.split("+ ROUTED", 1)
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", header)
+        widths = ndr[rule.group(1)] if rule else {}
+        tokens = wiring.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+        rects, vias = shapes_of_wiring(tokens[:-1], widths, name)
+        for layer, box in held_shapes(geometry, rects, vias, name):
+            if layer in ACCESS_LAYERS:
+                index.add(layer, box, name)
+    return index
+
+
 def named(args):
     geometry = Geometry(args.geometry)
     routed = set(read_list(args.route))
-    nets, cells = read_named(args.named)
+    moves = []
+    nets, cells = read_named(args.named, moves)
     mirrored = set(read_list(args.mirror))
+    wiring = None
+    added_moves = []
     text = open(args.drc).read()
     pattern = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - "
                          r"\(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)")
@@ -478,10 +520,29 @@ def named(args):
                     added_nets.append(net)
                 resolved = True
                 continue
-            # A clock net over a new cell's pin: mirror the new cell under the violation
+            # A clock or supply net over a new cell's pin: mirror the new cell under the violation
             for cell, (_, _, cell_box) in sorted(geometry.cells.items()):
                 if too_close(cell_box, box, 1) and cell not in mirrored and cell not in cells + added_cells:
                     added_cells.append(cell)
+                    resolved = True
+        if not resolved:
+            # Free the held wires over the new cells beside the violation
+            if wiring is None:
+                wiring = held_wiring(args.def_file, geometry, routed)
+            for cell, (_, _, cell_box) in sorted(geometry.cells.items()):
+                if not too_close(cell_box, box, ACCESS_REACH):
+                    continue
+                area = (cell_box[0] - ACCESS_MARGIN, cell_box[1] - ACCESS_MARGIN,
+                        cell_box[2] + ACCESS_MARGIN, cell_box[3] + ACCESS_MARGIN)
+                for access_layer in ACCESS_LAYERS:
+                    for net in sorted(wiring.near(access_layer, area, 0)):
+                        if net not in nets and net not in added_nets:
+                            added_nets.append(net)
+                            resolved = True
+        if not resolved:
+            for cell, (_, _, cell_box) in sorted(geometry.cells.items()):
+                if too_close(cell_box, box, 1) and cell not in moves and cell not in added_moves:
+                    added_moves.append(cell)
                     resolved = True
         if not resolved:
             unresolved += 1
@@ -490,8 +551,12 @@ def named(args):
             handle.write(f"net {net}\n")
         for cell in added_cells:
             handle.write(f"mirror {cell}\n")
+        for cell in added_moves:
+            handle.write(f"move {cell}\n")
     print(f"{len(violations)} violations: {len(added_nets)} held nets freed, {len(added_cells)} new cells "
-          f"mirrored, {unresolved} not resolved by either")
+          f"mirrored, {len(added_moves)} new cells to move, {unresolved} not resolved")
+    if added_moves:
+        print("cells to move need the stage to run again with them in flow/eco_functional_named.txt")
     if not added_nets and not added_cells:
         sys.exit(1)
 
@@ -608,6 +673,7 @@ def main():
     command.add_argument("--report", required=True)
     command = commands.add_parser("named")
     command.add_argument("--drc", required=True)
+    command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--geometry", required=True)
     command.add_argument("--route", required=True)
     command.add_argument("--mirror", required=True)

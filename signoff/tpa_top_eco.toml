@@ -10,96 +10,98 @@ gds = "build/eco/flow/results/asap7/tpa_top/base/6_final.gds"
 
 # Release 1.1 is a functional ECO on the routed database of release 1.0.1. The gates that
 # drove only the replaced register inputs are removed, the new flops are new sinks of the
-# core_clk, pcie_clk and ring_clk trees, and five flops are replaced in place. Fillers are
+# core_clk, pcie_clk and ring_clk trees, and six flops are replaced in place. Fillers are
 # not compared, so none is listed.
 [frozen]
 start = "build/flow_be/results/asap7/tpa_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_pcie_port.exit_hold[0]$_SDFFE_PN0P_", "u_pcie_port.exit_hold[1]$_SDFFE_PN0P_",
-  "u_pcie_port.exit_hold[2]$_SDFFE_PN0P_", "u_registers.cfg_loaded$_SDFFE_PN0P_",
-  "u_registers.core_in_reset$_DFF_P_", "u_registers.hop_id_toggle$_SDFFE_PN0P_",
-  "u_registers.hop_id_toggle_seen$_SDFF_PN0_", "u_registers.u_hop_id_toggle_sync.q$_SDFF_PN0_",
+  "u_credit_link.enter_withdrawn$_SDFF_PN0_", "u_pcie_port.exit_hold[0]$_SDFFE_PN0P_",
+  "u_pcie_port.exit_hold[1]$_SDFFE_PN0P_", "u_pcie_port.exit_hold[2]$_SDFFE_PN0P_",
+  "u_registers.cfg_loaded$_SDFFE_PN0P_", "u_registers.core_in_reset$_DFF_P_",
+  "u_registers.hop_id_toggle$_SDFFE_PN0P_", "u_registers.hop_id_toggle_seen$_SDFF_PN0_",
+  "u_registers.u_hop_id_toggle_sync.q$_SDFF_PN0_",
   "u_registers.u_hop_id_toggle_sync.stage$_SDFF_PN0_",
   "u_core_pcie_rst_sync.rst_out_n$_DFF_PN0_", "u_core_ring_rst_sync.rst_out_n$_DFF_PN0_",
   "u_core_rst_sync.rst_out_n$_DFF_PN0_", "u_core_usb_rst_sync.rst_out_n$_DFF_PN0_",
-  "u_ring_core_rst_sync.rst_out_n$_DFF_PN0_", "u_core_pcie_rst_sync.rst_out_n$_DFF_P_",
-  "u_core_ring_rst_sync.rst_out_n$_DFF_P_", "u_core_rst_sync.rst_out_n$_DFF_P_",
-  "u_core_usb_rst_sync.rst_out_n$_DFF_P_", "u_ring_core_rst_sync.rst_out_n$_DFF_P_", "_72698_",
-  "_72688_", "_72694_", "_72205_", "_72076_", "_63659_", "_63655_", "_63649_", "_63646_",
-  "_63643_", "_63638_", "_72337_", "_72352_", "_52240_", "_52234_", "_71720_", "_71721_",
-  "_71722_", "_71369_", "_71370_", "_43264_", "_71340_", "_43257_", "_43253_", "_43249_",
-  "_43244_", "_43240_", "_43236_", "_43231_", "_43227_", "_43223_", "_43306_", "_71344_",
-  "_43302_", "_43298_", "_43293_", "_43289_", "_43285_", "_43281_", "_43277_", "_43273_",
-  "_43269_", "_71349_", "_71291_", "_42924_", "_42921_", "_42917_", "_42914_", "_42911_",
-  "_42908_", "_42903_", "_71313_", "_42900_", "_42897_", "_71294_", "_42894_", "_42890_",
-  "_42887_", "_42883_", "_42880_", "_42877_", "_42874_", "_42870_", "_42867_", "_42864_",
-  "_42950_", "_42861_", "_42857_", "_42854_", "_71310_", "_42850_", "_42847_", "_42844_",
-  "_42841_", "_42837_", "_42834_", "_42947_", "_42831_", "_42828_", "_42824_", "_42821_",
-  "_42817_", "_42814_", "_42811_", "_42808_", "_42804_", "_71307_", "_42944_", "_42801_",
-  "_42798_", "_42795_", "_42791_", "_42788_", "_42784_", "_42781_", "_42778_", "_42775_",
-  "_42771_", "_42941_", "_42768_", "_42765_", "_42762_", "_42758_", "_42755_", "_71304_",
-  "_42751_", "_42748_", "_42745_", "_42742_", "_42937_", "_42738_", "_42735_", "_42732_",
-  "_42729_", "_42725_", "_42722_", "_42718_", "_42715_", "_42712_", "_42709_", "_42934_",
-  "_42705_", "_71301_", "_42702_", "_42699_", "_42696_", "_42692_", "_42689_", "_42685_",
-  "_42682_", "_42679_", "_42931_", "_42676_", "_42672_", "_42669_", "_42666_", "_42663_",
-  "_42658_", "_42655_", "_71297_", "_42928_", "_72687_", "_72692_", "_72693_", "_72193_",
-  "_72200_", "_72204_", "_72074_", "_72075_", "_63658_", "_63654_", "_63648_", "_63645_",
-  "_63642_", "_63637_", "_72336_", "_72351_", "_52239_", "_52229_", "_52232_", "_71719_",
-  "_43259_", "place5183", "_71338_", "_71339_", "_43255_", "place5184", "_43251_", "_43252_",
-  "_43246_", "place5185", "_43243_", "_43238_", "_43239_", "_43235_", "_43229_", "_43230_",
-  "_43225_", "place5186", "_43218_", "place5875", "place5187", "_43304_", "_43305_", "_71343_",
-  "_43301_", "_43296_", "place5874", "_43292_", "_43288_", "_43284_", "_43280_", "_43276_",
-  "_43272_", "_43268_", "_71348_", "_71290_", "_42923_", "_42920_", "_42916_", "_42913_",
-  "_42910_", "_42905_", "_42902_", "_71312_", "_42899_", "_42896_", "_71293_", "_42893_",
-  "_42889_", "_42886_", "_42882_", "_42879_", "_42876_", "_42872_", "_42869_", "_42866_",
-  "_42863_", "_42949_", "_42860_", "_42856_", "_42853_", "_71309_", "_42849_", "_42846_",
-  "_42843_", "_42839_", "_42836_", "_42833_", "_42946_", "_42830_", "_42827_", "_42823_",
-  "_42820_", "_42816_", "_42813_", "_42810_", "_42806_", "_42803_", "_71306_", "_42943_",
-  "_42800_", "_42797_", "_42794_", "_42790_", "_42787_", "_42783_", "_42780_", "_42777_",
-  "_42773_", "_42770_", "_42939_", "_42767_", "_42764_", "_42761_", "_42757_", "_42754_",
-  "_71303_", "_42750_", "_42747_", "_42744_", "_42740_", "_42936_", "_42737_", "_42734_",
-  "_42731_", "_42728_", "_42724_", "_42721_", "_42717_", "_42714_", "_42711_", "_42707_",
-  "_42933_", "_42704_", "_71299_", "_42701_", "_42698_", "_42695_", "_42691_", "_42688_",
-  "_42684_", "_42681_", "_42678_", "_42930_", "_42674_", "_42671_", "_42668_", "_42665_",
-  "_42662_", "_42657_", "_42654_", "_71296_", "_42927_", "_72192_", "_72199_", "_72202_",
-  "_72073_", "_63656_", "_63657_", "_63653_", "_63647_", "_63644_", "_63641_", "_63636_",
-  "_72335_", "_72350_", "_52238_", "_52228_", "_52231_", "_71707_", "_71711_", "_71715_",
-  "_71718_", "_43260_", "_43256_", "_43247_", "_43226_", "_43222_", "_71347_", "place6095",
-  "place5878", "place5877", "place5879", "_42650_", "_72198_", "_72201_", "_72072_", "_63650_",
-  "_63652_", "_63640_", "_63635_", "_72333_", "_72334_", "_71706_", "_71708_", "_71709_",
-  "_71712_", "_71714_", "_71716_", "_71717_", "_72197_", "_72194_", "_72071_", "_63651_",
-  "_63633_", "_63634_", "_63632_", "_52237_", "_52230_", "_52226_", "_71713_", "_52236_",
-  "_71710_", "_72196_", "_72059_", "_72061_", "_72070_", "_63616_", "_63631_", "_52235_",
-  "_72195_", "_72058_", "_72060_", "_72064_", "_72069_", "_63627_", "_63629_", "_63630_",
-  "_72057_", "_72056_", "_72063_", "_72067_", "_72068_", "_63624_", "_63625_", "_63626_",
-  "_63628_", "_72066_", "_72065_", "_72055_", "_63619_", "_63622_", "_63623_", "_72062_",
-  "_63620_", "_63621_", "_63617_",
+  "u_ring_core_rst_sync.rst_out_n$_DFF_PN0_", "u_ring_rst_sync.rst_out_n$_DFF_PN0_",
+  "u_core_pcie_rst_sync.rst_out_n$_DFF_P_", "u_core_ring_rst_sync.rst_out_n$_DFF_P_",
+  "u_core_rst_sync.rst_out_n$_DFF_P_", "u_core_usb_rst_sync.rst_out_n$_DFF_P_",
+  "u_ring_core_rst_sync.rst_out_n$_DFF_P_", "u_ring_rst_sync.rst_out_n$_DFF_P_", "_72698_",
+  "_72688_", "_72691_", "_72694_", "_72697_", "_72205_", "_72076_", "_63659_", "_63655_",
+  "_63649_", "_63646_", "_63643_", "_63638_", "_72337_", "_72352_", "_52240_", "_52234_",
+  "_71720_", "_71721_", "_71722_", "_71369_", "_71370_", "_43264_", "_71340_", "_43257_",
+  "_43253_", "_43249_", "_43244_", "_43240_", "_43236_", "_43231_", "_43227_", "_43223_",
+  "_43306_", "_71344_", "_43302_", "_43298_", "_43293_", "_43289_", "_43285_", "_43281_",
+  "_43277_", "_43273_", "_43269_", "_71349_", "_71291_", "_42924_", "_42921_", "_42917_",
+  "_42914_", "_42911_", "_42908_", "_42903_", "_71313_", "_42900_", "_42897_", "_71294_",
+  "_42894_", "_42890_", "_42887_", "_42883_", "_42880_", "_42877_", "_42874_", "_42870_",
+  "_42867_", "_42864_", "_42950_", "_42861_", "_42857_", "_42854_", "_71310_", "_42850_",
+  "_42847_", "_42844_", "_42841_", "_42837_", "_42834_", "_42947_", "_42831_", "_42828_",
+  "_42824_", "_42821_", "_42817_", "_42814_", "_42811_", "_42808_", "_42804_", "_71307_",
+  "_42944_", "_42801_", "_42798_", "_42795_", "_42791_", "_42788_", "_42784_", "_42781_",
+  "_42778_", "_42775_", "_42771_", "_42941_", "_42768_", "_42765_", "_42762_", "_42758_",
+  "_42755_", "_71304_", "_42751_", "_42748_", "_42745_", "_42742_", "_42937_", "_42738_",
+  "_42735_", "_42732_", "_42729_", "_42725_", "_42722_", "_42718_", "_42715_", "_42712_",
+  "_42709_", "_42934_", "_42705_", "_71301_", "_42702_", "_42699_", "_42696_", "_42692_",
+  "_42689_", "_42685_", "_42682_", "_42679_", "_42931_", "_42676_", "_42672_", "_42669_",
+  "_42666_", "_42663_", "_42658_", "_42655_", "_71297_", "_42928_", "_72687_", "_72692_",
+  "_72693_", "_72193_", "_72200_", "_72204_", "_72074_", "_72075_", "_63658_", "_63654_",
+  "_63648_", "_63645_", "_63642_", "_63637_", "_72336_", "_72351_", "_52239_", "_52229_",
+  "_52232_", "_71719_", "_43259_", "place5183", "_71338_", "_71339_", "_43255_", "place5184",
+  "_43251_", "_43252_", "_43246_", "place5185", "_43243_", "_43238_", "_43239_", "_43235_",
+  "_43229_", "_43230_", "_43225_", "place5186", "_43218_", "place5875", "place5187", "_43304_",
+  "_43305_", "_71343_", "_43301_", "_43296_", "place5874", "_43292_", "_43288_", "_43284_",
+  "_43280_", "_43276_", "_43272_", "_43268_", "_71348_", "_71290_", "_42923_", "_42920_",
+  "_42916_", "_42913_", "_42910_", "_42905_", "_42902_", "_71312_", "_42899_", "_42896_",
+  "_71293_", "_42893_", "_42889_", "_42886_", "_42882_", "_42879_", "_42876_", "_42872_",
+  "_42869_", "_42866_", "_42863_", "_42949_", "_42860_", "_42856_", "_42853_", "_71309_",
+  "_42849_", "_42846_", "_42843_", "_42839_", "_42836_", "_42833_", "_42946_", "_42830_",
+  "_42827_", "_42823_", "_42820_", "_42816_", "_42813_", "_42810_", "_42806_", "_42803_",
+  "_71306_", "_42943_", "_42800_", "_42797_", "_42794_", "_42790_", "_42787_", "_42783_",
+  "_42780_", "_42777_", "_42773_", "_42770_", "_42939_", "_42767_", "_42764_", "_42761_",
+  "_42757_", "_42754_", "_71303_", "_42750_", "_42747_", "_42744_", "_42740_", "_42936_",
+  "_42737_", "_42734_", "_42731_", "_42728_", "_42724_", "_42721_", "_42717_", "_42714_",
+  "_42711_", "_42707_", "_42933_", "_42704_", "_71299_", "_42701_", "_42698_", "_42695_",
+  "_42691_", "_42688_", "_42684_", "_42681_", "_42678_", "_42930_", "_42674_", "_42671_",
+  "_42668_", "_42665_", "_42662_", "_42657_", "_42654_", "_71296_", "_42927_", "_72192_",
+  "_72199_", "_72202_", "_72073_", "_63656_", "_63657_", "_63653_", "_63647_", "_63644_",
+  "_63641_", "_63636_", "_72335_", "_72350_", "_52238_", "_52228_", "_52231_", "_71707_",
+  "_71711_", "_71715_", "_71718_", "_43260_", "_43256_", "_43247_", "_43226_", "_43222_",
+  "_71347_", "place6095", "place5878", "place5877", "place5879", "_42650_", "_72198_",
+  "_72201_", "_72072_", "_63650_", "_63652_", "_63640_", "_63635_", "_72333_", "_72334_",
+  "_71706_", "_71708_", "_71709_", "_71712_", "_71714_", "_71716_", "_71717_", "_72197_",
+  "_72194_", "_72071_", "_63651_", "_63633_", "_63634_", "_63632_", "_52237_", "_52230_",
+  "_52226_", "_71713_", "_52236_", "_71710_", "_72196_", "_72059_", "_72061_", "_72070_",
+  "_63616_", "_63631_", "_52235_", "_72195_", "_72058_", "_72060_", "_72064_", "_72069_",
+  "_63627_", "_63629_", "_63630_", "_72057_", "_72056_", "_72063_", "_72067_", "_72068_",
+  "_63624_", "_63625_", "_63626_", "_63628_", "_72066_", "_72065_", "_72055_", "_63619_",
+  "_63622_", "_63623_", "_72062_", "_63620_", "_63621_", "_63617_",
 ]
-reason = "the functional ECO of release 1.1 adds nine flops on leaf nets of the core_clk, pcie_clk and ring_clk trees (cfg_loaded, core_in_reset, hop_id_toggle, hop_id_toggle_seen, the three bits of exit_hold and the two flops of u_hop_id_toggle_sync), replaces in place the output flops of the four core_clk reset synchronizers and of the ring_clk crossing reset synchronizer, which lose their asynchronous clear, under the patched netlist's names, and removes the 388 gates and buffers that drove only the replaced inputs of the changed registers"
+reason = "the functional ECO of release 1.1 adds ten flops on leaf nets of the core_clk, pcie_clk and ring_clk trees (cfg_loaded, core_in_reset, enter_withdrawn, hop_id_toggle, hop_id_toggle_seen, the three bits of exit_hold and the two flops of u_hop_id_toggle_sync), replaces in place the output flops of the four core_clk reset synchronizers and of the two ring_clk reset synchronizers, which lose their asynchronous clear, under the patched netlist's names, and removes the 390 gates and buffers that drove only the replaced inputs of the changed registers"
 
 # Targets of the ECO, derived from the patch in the specification's *Functional ECO*: no start
-# cell moves, the 730 cells of the copied cones, the nine new flops and the five replacing
-# flops are added, the 388 gates that drove only the replaced inputs and the five replaced
-# flops are removed, and only the nets that the patch touches change their wiring: the 1,342
-# nets of the patch that are new or whose pins changed, the 388 nets of the removed gates,
-# and the 32 held nets that the route frees, 29 that the router named in earlier routes
-# (flow/eco_functional_named.txt) and 3 whose wires meet a new cell's shapes
+# cell moves, the 731 cells of the copied cones, the ten new flops and the six replacing
+# flops are added, the 390 gates that drove only the replaced inputs and the six replaced
+# flops are removed, and only the nets that the patch touches change their wiring: the 1,354
+# nets of the patch that are new or whose pins changed, the 390 nets of the removed gates,
+# and the 50 held nets that the route frees, 45 that the router named in earlier routes
+# (flow/eco_functional_named.txt) and 5 whose wires meet a new cell's shapes
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 744
+max = 747
 
 [[goal]]
 figure = "cells_removed"
-max = 393
+max = 396
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1762
+max = 1794
 
 [[mode]]
 name = "full"
