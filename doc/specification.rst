@@ -1464,11 +1464,13 @@ Functional ECO
 Release 1.1 is release 1.0.1's routed database with the changes that release 1.0.1's RTL
 needs, made without a new implementation: the wait of *Configuration after a core reset*,
 ``pcie_pm_l1_ack`` and ``pcie_pm_exit`` gated and held after each low sample of the request
-(*Link state and L1*), ``TX_PACKETS`` counting the pushes that the transmit buffer accepts,
+and a withdrawn request ended even if it is high again at its commit (*Link state and L1*),
+``TX_PACKETS`` counting the pushes that the transmit buffer accepts,
 drop and framing-error counts that a link reset does not cut, one configuration update
 toggle for each register, core_clk reset synchronizers whose assertion reaches core_clk
-logic at a core_clk edge, and a ring_clk crossing reset that cuts the status copy at a
-ring_clk edge, with the snapshot cleared as a core reset ends (*Resets*). The frozen
+logic at a core_clk edge, and ring_clk reset synchronizers whose assertion reaches the ring
+node at one edge and cuts the status copy at a ring_clk edge, with the snapshot cleared as a
+core reset ends (*Resets*). The frozen
 scripts still build release 1.0.1's layout, and ``make eco-final``
 (``flow/eco_functional.mk``) takes its ``6_final.odb`` through the steps below. No tool
 computes a functional patch, so the patch is taken from a second synthesis.
@@ -1512,20 +1514,22 @@ computes a functional patch, so the patch is taken from a second synthesis.
 
 Synthesis moves the change further than the RTL diff suggests. It recodes the two-bit
 ``link_state`` into four flops and one unnamed flop, and ``pm_ack_level`` shares their
-next-state logic, so the changed flops of the wait are ``link_state[0]``, ``link_state[2]``,
-the unnamed ``_74572_``, ``pm_ack_level``, ``grant_step``, ``regrant``, ``tx_credit_ok`` and
-the new ``cfg_loaded``. The other changes add ``pcie_pm_l1_ack``, ``pcie_pm_exit`` and the
+next-state logic, so the changed flops of the wait and of the withdrawn request are
+``link_state[0]`` to ``link_state[3]``, the unnamed ``_74572_``, ``pm_ack_level``,
+``grant_step``, ``regrant``, ``tx_credit_ok`` and the new ``cfg_loaded`` and
+``enter_withdrawn``. The other changes add ``pcie_pm_l1_ack``, ``pcie_pm_exit`` and the
 new three-bit ``exit_hold``, ``stat_packet``, the seven bits of ``drop_count`` with
 ``stat_drop``, the three bits of ``error_backlog`` with ``stat_framing_error``,
 ``config_toggle``, the 22 bits of the core's HopID copy and the new ``hop_id_toggle``,
 ``hop_id_toggle_seen`` and the two flops of ``u_hop_id_toggle_sync``, the 98 bits of
 ``core_snapshot`` and the new ``core_in_reset``. They replace the output flops of the four
 core_clk reset synchronizers (``u_core_rst_sync``, ``u_core_pcie_rst_sync``,
-``u_core_usb_rst_sync`` and ``u_core_ring_rst_sync``) and of the ring_clk crossing reset
-synchronizer (``u_ring_core_rst_sync``), which lose their asynchronous clear. The
-random-pattern pass finds 138 changed inputs, the proof rounds five more, and ABC's ``cec``
-proves the other 21,655 register and macro inputs equal. The stage copies 730 cone cells,
-most of them the 98 input multiplexers of the snapshot, whose hold and clear changed.
+``u_core_usb_rst_sync`` and ``u_core_ring_rst_sync``) and of the two ring_clk reset
+synchronizers (``u_ring_rst_sync`` and ``u_ring_core_rst_sync``), which lose their
+asynchronous clear. The random-pattern pass finds 142 changed inputs, the proof rounds three
+more, and ABC's ``cec`` proves the other 21,651 register and macro inputs equal. The stage
+copies 731 cone cells, most of them the 98 input multiplexers of the snapshot, whose hold and
+clear changed.
 
 The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this comparison.
 
@@ -1538,21 +1542,21 @@ The patch and its targets in ``signoff/tpa_top_eco.toml`` follow from this compa
      - Derived from
    * - ``cells_moved``
      - 0
-     - every start cell locked during placement; the five replaced flops take the places of
+     - every start cell locked during placement; the six replaced flops take the places of
        the flops that they replace
    * - ``cells_added``
-     - 744
-     - 730 cells of the copied cones, the nine new flops and the five replacing flops, and
+     - 747
+     - 731 cells of the copied cones, the ten new flops and the six replacing flops, and
        no repair
    * - ``cells_removed``
-     - 393
-     - 388 gates that drove only the replaced inputs, and the five replaced flops
+     - 396
+     - 390 gates that drove only the replaced inputs, and the six replaced flops
    * - ``nets_rerouted``
-     - 1,762
-     - 1,342 nets that are new or whose pins changed, the 388 nets of the removed gates,
-       and 32 held nets that the route frees: 29 that earlier routes named and 3 whose wires
-       meet the shapes of new cells (one each of ``exit_hold[0]``, ``exit_hold[1]`` and
-       ``core_in_reset``)
+     - 1,794
+     - 1,354 nets that are new or whose pins changed, the 390 nets of the removed gates,
+       and 50 held nets that the route frees: 45 that earlier routes named and 5 whose wires
+       meet the shapes of new cells (one each of ``exit_hold[0]``, ``exit_hold[1]``,
+       ``cfg_loaded``, ``core_in_reset`` and ``enter_withdrawn``)
 
 The new flops are ``SDFHx1_ASAP7_75t_L`` scan flops but for the two synchronizer flops,
 which are plain ``DFFHQNx1_ASAP7_75t_L`` like the other synchronizers'. ``hop_id_toggle``
@@ -1560,11 +1564,11 @@ runs on ring_clk and joins the chain of ``u_ring_node.flit[49]`` ahead of
 ``u_registers.ring_status[4]``, behind the buffer that carries that flop's output to the ring
 read path as well. The three bits of ``exit_hold`` run on pcie_clk and join the chains of
 ``u_pcie_port.in_skid_data[122]`` and ``u_pcie_port.pcie_in_ready``. ``cfg_loaded``,
-``core_in_reset`` and ``hop_id_toggle_seen`` run on core_clk and join the chains of
-``u_credit_link.link_state[3]``, ``u_encapsulator.command_length[3]`` and
-``u_registers.counts[4]``. The new toggle crosses to core_clk through its own two-stage
-synchronizer, which the crossing check's synchronizer entry names. Run eco-6 records the ECO
-of these changes.
+``core_in_reset``, ``enter_withdrawn`` and ``hop_id_toggle_seen`` run on core_clk and join
+the chains of ``u_encapsulator.queue[367]``, ``u_encapsulator.head[8]``,
+``u_encapsulator.out_data[117]`` and ``u_registers.core_snapshot[3]``. The new toggle crosses
+to core_clk through its own two-stage synchronizer, which the crossing check's synchronizer
+entry names. Run eco-7 records the ECO of these changes.
 
 Cell count and FIFO depth
 =========================

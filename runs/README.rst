@@ -169,3 +169,14 @@ and its order, and its record names the commit whose RTL and scripts it used.
      - 0
      - 0 (router and deck); 1,760 nets rerouted against 1,762
      - 7,597 standard cells
+   * - `eco-7 <eco-7.rst>`_
+     - 9085611, 46a2f7c
+     - functional ECO of the patch with the withdrawn-request and ring reset mends;
+       ``make signoff`` on 46a2f7c, then the ECO's sign-off again with the renewed hand-off
+       views: SIGNOFF PASS on both layouts (31 checks on the ECO's) and every own check
+     - +30.8 (SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (router and deck); 1,791 nets rerouted against 1,794
+     - 7,597 standard cells

@@ -38,16 +38,16 @@ tpa_top_eco,bench_tx_beats_per_1000_cycles,524
 tpa_top_eco,bench_tx_beats_per_1000_cycles_after_traffic,524
 tpa_top_eco,bench_tx_beats_per_1000_cycles_worst_offset,524
 tpa_top_eco,bench_tx_dllp_beats_per_1000_cycles,250
-tpa_top_eco,cell_area_um2,7596.89
+tpa_top_eco,cell_area_um2,7597.13
 tpa_top_eco,core_area_um2,36434.9
 tpa_top_eco,die_area_um2,36469.9
-tpa_top_eco,excepted_endpoints,26829
+tpa_top_eco,excepted_endpoints,26828
 tpa_top_eco,exceptions,20
-tpa_top_eco,hold_slack_ns,0.004738
+tpa_top_eco,hold_slack_ns,0.004753
 tpa_top_eco,max_delays_ns,16.141
 tpa_top_eco,period_ns,0.941
 tpa_top_eco,power_mw,123.404
-tpa_top_eco,setup_slack_ns,0.030279
-tpa_top_eco,synth_cells,43107
-tpa_top_eco,timed_endpoints,75783
-tpa_top_eco,wire_length_um,352076
+tpa_top_eco,setup_slack_ns,0.030802
+tpa_top_eco,synth_cells,43108
+tpa_top_eco,timed_endpoints,75787
+tpa_top_eco,wire_length_um,352240

@@ -47,29 +47,35 @@ Release 1.1 is in work and not declared. It is a functional ECO on release 1.0.1
 database. After a core reset the tunnel grants no credit, starts no tunneled packet and takes
 no L1 request until the core holds the configuration that the ring holds (the specification's
 *Configuration after a core reset*, design review rows 16 to 22). The same patch mends
-defects at the ports (rows 23 to 33): `pcie_pm_l1_ack` and `pcie_pm_exit` never rise while
+defects at the ports (rows 23 to 34): `pcie_pm_l1_ack` and `pcie_pm_exit` never rise while
 `pcie_pm_l1_req` is low and do not bring back an ended L1 residency when the request falls
-for a cycle, `TX_PACKETS` counts every packet that the transmit buffer accepts, a USB4 or
+for a cycle, a request that falls while its enter-L1 packet waits ends with an exit-L1 packet
+even if it is high again at the commit, `TX_PACKETS` counts every packet that the transmit buffer accepts, a USB4 or
 PCIe reset does not cut the drop and framing-error counts already owed, a write of `CONTROL`
 or `HOP_ID` moves only that register's copy into the core, a PCIe, USB4 or ring reset
-reaches core_clk logic that it does not reset only at a core_clk edge, and a core reset cuts
-the ring's status copy only at a ring_clk edge. The RTL and bench change is the patch
+reaches core_clk logic that it does not reset only at a core_clk edge, a core reset cuts
+the ring's status copy only at a ring_clk edge, and a ring reset clears the ring node at one
+ring_clk edge, so no flit leaves partly cleared. The RTL and bench change is the patch
 `eco/hold_config.patch`, which `make eco-tree` applies to a copy, since `rtl/` stays frozen
-at release 1.0.1. The ECO stage (run eco-6, commit 3486fe5) copies 730 cone cells, adds 744
-cells (nine new flops and five flops that replace the reset synchronizers' output flops in
-place), removes 393, moves none and changes the wiring of 1,760 nets, with every other net
-held. `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 07e3a3d ended
-`SIGNOFF PASS` on this layout (31 checks passed, rtl among them) and on release 1.0.1's
-(28 passed), and every own check passed (run eco-6). No release run from a fresh clone has
-been made of this layout, so 1.1 is not declared. The hand-off views under `handoff/` are those of this layout, and release 1.0.1's stay in its
-commit. The earlier ECO layouts build from their own commits: run eco-5's, with the four
-mends of rows 23 to 26, from commit 5968cc7, and run eco-4's, with the configuration hold
-alone, and its release run signoff-7 from commit ab44060. Their patches and named-net lists
-stay under `eco/earlier/`, outside the build and CI, and run only at those commits.
+at release 1.0.1. The ECO stage (run eco-7, commit 46a2f7c) copies 731 cone cells, adds 747
+cells (ten new flops and six flops that replace the reset synchronizers' output flops in
+place), removes 396, moves no start cell and changes the wiring of 1,791 nets, with every
+other net held. `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 46a2f7c ended
+`SIGNOFF PASS` on release 1.0.1's layout (28 checks passed) and every own check passed on
+this one; its sign-off failed only the check of the committed hand-off views, which were
+then renewed, and the sign-off run of this layout again with `--record` ended `SIGNOFF PASS`
+(31 checks passed, rtl among them; run eco-7, recorded in the commit after 46a2f7c). No release run from a
+fresh clone has been made of this layout, so 1.1 is not declared. The hand-off views under
+`handoff/` are those of this layout, and release 1.0.1's stay in its commit. The earlier ECO
+layouts build from their own commits: run eco-6's, without the mends of rows 33 and 34, from
+commit f0a185d, run eco-5's, with the four mends of rows 23 to 26, from commit 5968cc7, and
+run eco-4's, with the configuration hold alone, and its release run signoff-7 from commit
+ab44060. Their patches and named-net lists stay under `eco/earlier/`, outside the build and
+CI, and run only at those commits.
 
-![ECO layout of run eco-6 with the new cells marked](runs/eco-6.png)
+![ECO layout of run eco-7 with the new cells marked](runs/eco-7.png)
 
-The picture is drawn by `make eco-picture` from the GDS of run eco-6, with its 744 new cells
+The picture is drawn by `make eco-picture` from the GDS of run eco-7, with its 747 new cells
 marked.
 
 ## Targets and results
@@ -103,22 +109,22 @@ in the modes full, reduced and shift at SS, TT and FF, and by the project's own 
 | coverage | 90% of lines and branches | 100% and 100% | coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 19 of 20 | mutants |
 
-The layout of release 1.1, the ECO on that database, was judged in run eco-6 by
-`make signoff` on commit 07e3a3d: the sign-off command ended `SIGNOFF PASS` with 31 checks
-passed, and every own check passed.
+The layout of release 1.1, the ECO on that database, was judged in run eco-7 by
+`make signoff` on commit 46a2f7c and the sign-off command again with the renewed hand-off
+views: it ended `SIGNOFF PASS` with 31 checks passed, and every own check passed.
 
-| target | specification | measured on the ECO layout (eco-6) | check |
+| target | specification | measured on the ECO layout (eco-7) | check |
 |---|---|---|---|
-| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 744 added, 393 removed, 0 resized | frozen, goals |
-| nets rerouted | at most 1,762, what the patch touches and the router named | 1,760 | goals |
+| frozen start | no start cell moved; ports, pins, outline, clock tree kept | 0 cells moved, 747 added, 396 removed, 0 resized | frozen, goals |
+| nets rerouted | at most 1,794, what the patch touches and the router named | 1,791 | goals |
 | equivalence | ECO netlist equals the resynthesized netlist, which equals the RTL | equal; rtl passes on the ECO netlist itself | equiv, rtl |
-| core clock | 0.941 ns | setup +30.3 ps at SS, +218.3 at TT, +320.7 at FF; +1,800.3 ps in shift | slack |
-| hold | no negative slack | +18.0 ps at SS, +10.9 at TT, +4.7 at FF | slack |
-| first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 73.8 ns, 70.0 to 77.7 ns | bench |
+| core clock | 0.941 ns | setup +30.8 ps at SS, +218.7 at TT, +321.1 at FF; +1,802.3 ps in shift | slack |
+| hold | no negative slack | +18.0 ps at SS, +10.9 at TT, +4.8 at FF | slack |
+| first grant after a core reset | 50 to 78.5 ns (full), 50 to 91.3 ns (reduced) | 64.9 to 73.8 ns, 69.8 to 77.7 ns | bench |
 | size | about 50,000 placed instances | 49,817 placed cells and 18 macros | placement |
 | static IR drop, power | 3% per rail | 2.45%, 123.4 mW at TT | ir, power |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 29 of 30 and 19 of 20 | coverage, mutants |
-| faults | every deliberate fault caught | 19 of 19, the reset synchronizers with their clear put back among them | faults |
+| faults | every deliberate fault caught | 22 of 22, the reset synchronizers with their clear put back among them | faults |
 
 ## What is closed and what is open
 
@@ -130,7 +136,7 @@ the hand-off views, whose Liberty models carry the block's on-chip variation. Th
 built from an empty build folder in a fresh clone of the release commit passes the whole
 sign-off run in every mode and corner with the release bars (`SIGNOFF PASS`, run signoff-5)
 and every own check. This commit still builds that layout, which passed the sign-off command
-with the release bars again in run signoff-7 and passed it again in runs eco-5 and eco-6,
+with the release bars again in run signoff-7 and passed it again in runs eco-5 to eco-7,
 while the committed hand-off views are now those of release 1.1's layout.
 
 Open: the sign-off run judged DRC on 77 of the die's 384 windows, as the command samples them,
@@ -139,12 +145,13 @@ histories and the capacity run, not on a proof over every state of the arbiters.
 stage routes the whole design again when a round changes cells (run eco-1).
 
 Release 1.1: the behaviour after a core reset and the mends at the ports are specified and
-reviewed (design review rows 16 to 33), the patched RTL passes the patched bench (20 of 20
+reviewed (design review rows 16 to 34), the patched RTL passes the patched bench (20 of 20 items
 runs) with coverage at 100% and mutants at 29 of 30 and 19 of 20, the bench fails on
 release 1.0.1's RTL and on each of the deliberate faults, and the functional ECO stage builds
-a layout from release 1.0.1's database with no start cell moved (run eco-6). `make signoff`
-on commit 07e3a3d gave `SIGNOFF PASS` on it and on release 1.0.1's layout, and every own
-check passed. Release 1.1 has not been declared: no release run from a fresh clone has been
+a layout from release 1.0.1's database with no start cell moved (run eco-7). `make signoff`
+on commit 46a2f7c gave `SIGNOFF PASS` on release 1.0.1's layout and passed every own check,
+and the sign-off command, run again once the hand-off views were renewed, gave `SIGNOFF PASS`
+on the ECO layout. Release 1.1 has not been declared: no release run from a fresh clone has been
 made of this layout.
 
 ## Building and testing
@@ -213,38 +220,42 @@ in `signoff/pending` under a key without a colon.
   read of the single-port descriptor macro for two DWs of payload. The specification
   treats a run of DLLPs alone as a burst, which `pcie_in_ready` holds back, and not as a
   sustained load.
-- In release 1.1's patch, the output flop of each core_clk reset synchronizer, and of the
-  ring_clk crossing reset synchronizer, takes the asynchronous clear of the first stage at a
+- In release 1.1's patch, the output flop of each core_clk and ring_clk reset synchronizer
+  takes the asynchronous clear of the first stage at a
   clock edge and can go metastable when the clear falls in its sampling window; it drives the
   whole reset net, so its time to settle is that net's setup slack, which was not measured
   against a settling constant that the kit does not give (design review row 27).
-- The ring node's own reset, and the PCIe and USB4 side resets, still clear their
-  synchronizers at once and reach the flops' synchronous resets at any point of a cycle. A
-  `ring_rst_n` that falls in the sampling window of a ring_clk edge while a flit is in the
-  node can send one flit with some data bits already 0, and a USB4 reset can do the same to a
-  grant on `usb_credit_out` (row 33). The interface has every valid output fall at the first
-  edge after a reset is asserted, which a clocked assertion would move to the second, so this
-  is left as it is. A core reset while core_clk is stopped, and resets shorter than the
+- The PCIe and USB4 side resets still clear their synchronizers at once and reach the
+  flops' synchronous resets at any point of a cycle, so a USB4 reset that falls in the
+  sampling window of a usb_clk edge can send one grant on `usb_credit_out` with its count
+  partly cleared, and a PCIe reset can do the same to a beat on `pcie_out` (row 33). The far
+  end's path reset and the controller's data-link reset, which the integration notes require
+  with these resets, discard what leaves, and the FIFO ends rely on those flops falling at
+  once, so this is left as it is. It is not tested, since zero-delay simulation applies the
+  fall at one edge. A core reset while core_clk is stopped, and resets shorter than the
   interface's low times, are outside the rules and not handled (rows 29 and 30).
 - One mutant survives over all modules on the patched RTL: `rst_n` of `u_pcie_port.u_pm_sync`
   stuck at 1 in the logic of `u_pcie_tx_fifo.u_write_to_read.stage`. No test tells it apart;
   the sign-off command's proof of its equivalence did not finish. One survives in control:
   `u_credit_link.spend_valid` stuck at 0 in the logic of `u_encapsulator.link_state_settled`
-  (run eco-6).
+  (run eco-7).
 - In release 1.0.1 (and in `rtl/`), after a core reset alone the configuration returns within
   20 ring_clk cycles, and a tunneled packet that arrives before that is checked against the
   default HopID, so its far end must wait 200 ns. Release 1.0.1 also keeps the defects at
-  the ports that release 1.1's patch mends (design review rows 23 to 26, 28, 31 and 32). The patch is not
-  released yet.
+  the ports that release 1.1's patch mends (design review rows 23 to 26, 28 and 31 to 34).
+  The patch is not released yet.
 - The ECO also copies the cone of `pm_ack_level`, whose RTL did not change but whose
   next-state logic the second synthesis builds differently from the recoded `link_state`
   flops. We expect the two versions to differ only in states that the design never reaches,
   but this was not proved.
 - The ECO route holds every other net as special wiring in a scratch block, so the router
   cannot see that a held wire blocks a new pin's access. Such nets are found by earlier routes
-  and listed in `flow/eco_functional_named.txt` (29 nets: 8 from the first route of run
-  eco-5's patch and 21 from the three routes of the first build of this patch), so the list
-  belongs to this patch and placement and must be found again for another.
+  and listed in `flow/eco_functional_named.txt` (45 nets: 8 from the first route of run
+  eco-5's patch, 21 from the first build of run eco-6's and 16 from the first two builds of
+  this patch, with one cell to mirror and two to move), so the list belongs to this patch and
+  placement and must be found again for another. A new cell that is moved is placed again by
+  the legalizer outside a blockage over its row, with no check beyond the route that its new
+  place is better.
 - The bench drives a ring reset inside the wait after a core reset only at the two points
   that the interface document defines, not in the band between them where either outcome is
   allowed.
