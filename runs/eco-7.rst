@@ -206,3 +206,5 @@ Not checked: the metastable window of the clocked synchronizer flops, the ring r
 one among them (design review row 27), and the partial reset of the PCIe and USB4 outputs as
 their side resets fall (row 33), which zero-delay simulation cannot show. A moved cell's new
 place was judged only by the route that followed.
+CI in a fresh clone of commit 6b21578 with an empty ``HOME`` ended ``ci: 8 passed, 0 failed``
+in 14.2 minutes.

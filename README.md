@@ -146,7 +146,7 @@ stage routes the whole design again when a round changes cells (run eco-1).
 
 Release 1.1: the behaviour after a core reset and the mends at the ports are specified and
 reviewed (design review rows 16 to 34), the patched RTL passes the patched bench (20 of 20 items
-runs) with coverage at 100% and mutants at 29 of 30 and 19 of 20, the bench fails on
+of the bench check) with coverage at 100% and mutants at 29 of 30 and 19 of 20, the bench fails on
 release 1.0.1's RTL and on each of the deliberate faults, and the functional ECO stage builds
 a layout from release 1.0.1's database with no start cell moved (run eco-7). `make signoff`
 on commit 46a2f7c gave `SIGNOFF PASS` on release 1.0.1's layout and passed every own check,
@@ -164,9 +164,8 @@ It runs the sign-off command on the sources, bench, coverage and mutants, and on
 and bench of the ECO's patched copy, the flow through placement, the early sign-off run on
 the placed database, the floorplan, crossing bounds and power grid checks and the clock mux
 check, and ends with a line `ci: N passed, N failed`. In a
-fresh clone of commit 658d4cd, whose code and scripts are those of this commit, `.ci/run`
-with an empty `HOME` took 14.0 minutes beside a sign-off run, and ended with
-`ci: 8 passed, 0 failed`.
+fresh clone of commit 6b21578, whose code and scripts are those of this commit, `.ci/run`
+with an empty `HOME` took 14.2 minutes and ended with `ci: 8 passed, 0 failed`.
 
 | target | what it does |
 |---|---|
